@@ -1,0 +1,30 @@
+include = "signoff/t2_demap.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/t2_demap/results/1_synth.v"
+odb = "build/t2_demap/results/6_final.odb"
+gds = "build/t2_demap/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/t2_demap.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/t2_demap.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are stitched into the netlist after synthesis"
