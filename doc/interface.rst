@@ -78,9 +78,13 @@ Block descriptor (``2'b10``)
   [61:57]      ch      channel, 0 to 31
   [56:49]      frame   frame tag, returned in the LLR tag
   [48:25]      offset  cell offset of the block from the channel's base
-  [24:10]      shift   cell-interleaver shift P(r), below the block's N_cells
+  [24:10]      shift   cell-interleaver shift P(r), must be below the block's N_cells
   [9:0]                reserved, write 0
   ===========  ======  ===================================================
+
+The frame controller must give a shift below the block's N_cells. With a
+larger shift the block keeps its length and tags, but its LLRs are not
+defined.
 
 A descriptor enters a queue of four entries and takes a copy of its channel's
 table entry when it is accepted. A configuration packet therefore acts on
@@ -168,7 +172,7 @@ drained sequence c is therefore ``c[L_r(k)] = d[k]``, where d is the
 requantized DRAM sequence of the block.
 
 L_r(k) is the cell-interleaver address of the DVB-T2 standard (ETSI EN 302 755,
-Frame builder, Cell Interleaver)::
+Bit-interleaved coding and modulation, Cell Interleaver)::
 
     L_r(q) = (L_0(q) + P(r)) mod N_cells
 
@@ -217,9 +221,9 @@ For every candidate point x the distance is::
 
     D(x) = wI * (yI - xI)^2 + wQ * (yQ - xQ)^2
 
-and for each bit b the LLR is::
+and for each bit b the LLR is (the shift is arithmetic, so it rounds down)::
 
-    LLR_b = clamp((D1_b - D0_b) * scale + 2^13) >> 14, -31, 31)
+    LLR_b = clamp(((D1_b - D0_b) * scale + 2^13) >> 14, -31, 31)
 
 where D0_b and D1_b are the least D over the candidates with bit b equal to 0
 and to 1. A positive LLR favours a zero. Where a bit value has no candidate,

@@ -1,0 +1,193 @@
+Plan of t2_demap
+================
+
+t2_demap is the DVB-T2 cell deinterleaver back end and rotated-QAM demapper
+of a 28-channel headend demodulator. It takes one FEC block at a time from
+DRAM over AXI, restores the block's cell order in eight SRAM banks, pairs each
+point's I with its delayed Q, and turns every point into max-log LLRs for the
+LDPC decoder. It is one flat level in ASAP7 at 1.06 GHz, with ten SRAM
+macros. The ports and everything seen at them are in the interface document.
+This plan gives the units, the sizes and margins and how they were derived,
+the clocking and the floorplan.
+
+Operation
+---------
+
+A block runs in two phases. In the fill phase the block's cells arrive over
+AXI, are requantized in the fabric domain, cross into the core domain four at
+a time, and are scattered into the banks at their permuted addresses. In the
+drain phase the banks are read in address order, cells are paired into
+points, and the points are demapped and packed into LLR beats. The phases of
+one block never overlap. The next block's fill starts as soon as the drain has
+read the last word, and its first 16 beats are already requested during the
+drain, so the DRAM latency is hidden behind it.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - unit
+     - clock
+     - function
+   * - ``cmd_ctrl``
+     - clk
+     - Decodes command words, keeps the 28-entry configuration table and the
+       four-entry descriptor queue, splits each block into bursts and
+       sequences fill and drain.
+   * - ``axi_reader``
+     - aclk
+     - Issues bursts of up to 16 beats, at most eight outstanding, and
+       registers every AXI signal at the north edge.
+   * - ``requant``
+     - aclk
+     - Cuts each 32-bit cell to 7-bit I and Q and a 5-bit weight.
+   * - ``async_fifo``
+     - both
+     - Gray-pointer FIFOs: burst requests into aclk (4 entries), requantized
+       beats into clk (16 entries).
+   * - ``cell_perm``
+     - clk
+     - Generates L_r(k), four addresses a cycle.
+   * - ``scatter``
+     - clk
+     - Steers four cells a beat into eight bank queues.
+   * - ``bank_merge``
+     - clk
+     - One for each bank: queue, read-merge-write and parity.
+   * - ``drain``
+     - clk
+     - Reads four cells an access in address order and checks parity.
+   * - ``pair``
+     - clk
+     - Joins I of cell i with Q of cell i+1 on rotated channels.
+   * - ``demap``
+     - clk
+     - ``NUM_DU`` distance units, per-bit minima and LLR scaling.
+   * - ``llr_pack``
+     - clk
+     - Packs LLRs into beats of eight with the tag.
+   * - ``llr_fifo``
+     - clk
+     - 512-beat output FIFO in two 256x64 macros.
+
+Sizes and margins
+-----------------
+
+Core outline
+  The first estimate is 9,000 um2 of standard cells and 28,500 um2 of macros
+  (eight 20.33 x 166.6 um banks and two 16.72 x 42.0 um macros). At 52%
+  utilization the core needs 72,100 um2, which at 1.2:1 is 294 x 245 um. The
+  flow recomputes the outline from the synthesized cell area.
+
+Bank wall and channels
+  Eight banks side by side take 162.6 um. Banks are mirrored in pairs, so
+  that the pins of two banks face each other across a channel. Four channels
+  of 18 um take 72 um, and the wall is about 235 um wide. Each channel holds
+  its two banks' queues and merge logic (about 1,500 cells) and the hold
+  buffers of 104 SRAM inputs, in 18 x 166.6 um, so the channels stay well
+  below the core's density.
+
+Merge path
+  A scattered write takes two cycles of one bank: a read, then the merge and
+  write-back in the next cycle. The merge path runs from the bank's
+  ``rd_out`` through the half select and the parity tree back to its
+  ``wd_in``. The budget is 943 ps, less 28 ps of uncertainty, 240 ps of
+  clock-to-output (218 ps with the 10% derate) and 55 ps of setup (50 ps
+  derated), which leaves about 620 ps for the select, a 38-input XOR tree and
+  the wires between the bank's read and write pins, before the skew of the
+  bank against itself. The merge logic is placed in the channel against the
+  bank's pins.
+
+Hold room at the SRAM pins
+  The macros need 50 ps of hold at every corner on each of their 564 inputs
+  (52 on each bank and 74 on each output macro). At about five hold buffers
+  an input, each channel needs room for about 520 buffers, roughly 50 um2.
+
+Throughput
+  A 64K 256-QAM block has 8,100 cells. Filled at two cells a cycle and
+  drained at one point every three cycles it takes 4,050 + 24,300 cycles,
+  which is 0.286 cells a cycle or 303 Mcells/s at 1.06 GHz, against 213
+  Mcells/s for 28 channels. The goal of 280 cells per 1,000 cycles leaves
+  about 570 cycles a block for fill stalls and sequencing. With 21 to 26
+  distance units a 256-QAM point takes four cycles, which gives 0.222 cells a
+  cycle (235 Mcells/s).
+
+Clocking
+--------
+
+``clk`` enters at the south-west corner. A trunk of SLVT buffers on M6 and M7
+runs east along the south strip and turns north through the four bank
+channels to the channel tops and the north strip. Clock gates hang on the
+trunk, and every gated group has the same leaf depth. The bank's clock pin is
+on a leaf net with ungated flip-flops of its merge controller, so it is
+clocked at leaf latency and no net drives a bank clock pin alone.
+
+.. list-table:: Latency budget of ``clk`` at SS
+   :header-rows: 1
+
+   * - segment
+     - budget
+   * - pin to the channel tops, trunk of about 500 um
+     - 190 ps
+   * - clock gate
+     - 40 ps
+   * - two leaf levels and leaf wires
+     - 110 ps
+   * - total, against 350 ps
+     - 340 ps
+
+``aclk`` enters on the north edge and has its own small tree in the north
+strip. Skew within each clock is held to 80 ps.
+
+Clock gating covers the fill path, the drain and pair path, each demapper
+pipeline stage, the configuration table and the AXI data path, through the
+``clock_gate`` wrapper with its test enable on ``scan_en``.
+
+Resets
+------
+
+Each reset pin is synchronized in its own domain and in the other one, and
+flip-flops use the synchronized resets synchronously. Both crossing FIFOs
+are held empty on both sides while either reset is seen. Because the raw
+reset reaches the other domain's synchronizer two of its cycles after the
+pin falls, while the writer's zeroed pointer needs its own two cycles plus
+two more through the pointer synchronizer, the reader always stops before it
+could see a pointer that went back to zero.
+
+Floorplan
+---------
+
+The flow runs from north to south.
+
+* North strip, about 25 um high: the AXI pins, the ``aclk`` logic and the
+  FIFO write side in its middle, then the FIFO read side, ``requant``,
+  ``cell_perm`` and the scatter distribution along the strip.
+* Bank wall below it: the eight banks in one row from the west edge,
+  mirrored in pairs. Writes enter a channel from the top, where the address
+  pins are, and reads leave at the bottom.
+* South strip and east column: ``drain`` and ``pair`` below the wall, the
+  distance array and ``llr_pack`` in the south-east, and the two 256x64
+  macros against the east edge with their pins facing west. ``cmd_ctrl``
+  sits at the west edge below the wall.
+
+Product rules
+-------------
+
+A script reads the installed kit and writes the rule set that the flow
+applies from the first floorplan on.
+
+1. A clock net that drives no flip-flop clock pin is a trunk net and routes
+   on M6 and M7 only.
+2. Every standard cell with six or more signal pins gets one site of
+   placement padding on each side, at every legalization.
+3. Every fifth M5 and M6 track, counted from the first track of the die,
+   carries no shape at all. Routing blockages cover them over the whole
+   die, macros included.
+
+Power grid
+----------
+
+M1 and M2 carry the followpin rails. M8 (horizontal) and M9 (vertical) carry
+the straps, and the M9 straps are the block's power pins. Via stacks hang
+from the M9 straps to the rails and to the SRAMs' M4 supply pins, and land on
+M5 and M6 only off the reserved tracks.

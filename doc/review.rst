@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each fault that was shown is listed here
+with the fix that the plan now carries and the test or run that shows it
+closed. The state column says what has actually been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, state
+   * - DR1
+     - The standard's transmitter is g(L_r(q)) = d(q). Writing the cell that
+       arrives at k to L_r(k) and reading in order permutes a block a second
+       time.
+     - high
+     - None in the design: the requirements fix the scattered write. Stated
+       as an open question in the interface document, the integration notes
+       and the README, with the gather read as the alternative.
+     - Model test ``test_permutation_direction``: shows the implemented
+       relation and that the transmitter relation is not undone. Open
+       question for the customer.
+   * - DR2
+     - A non-rotated 64-QAM block takes each point's Q from the next cell.
+     - high
+     - ``pair`` delays Q only for rotated channels.
+     - Bench run ``test=constellations``: every constellation rotated and not
+       rotated against the model, LLR by LLR.
+   * - DR3
+     - With 16 beats in flight a 150 ns round trip limits the fill to about
+       0.6 cells a cycle, and 256-QAM to about 190 Mcells/s.
+     - high
+     - 16-beat bursts, up to eight outstanding during a fill, the next
+       block's first 16 beats prefetched during a drain, and a stated 200 ns
+       round-trip assumption.
+     - Bench run ``test=workload`` prints ``qam256_cells_per_kcycle``
+       against the goal of 280.
+   * - DR4
+     - The even and odd LLR macros still meet a read and a write.
+     - medium
+     - Read priority and a one-beat holding register for each macro.
+     - The ``sram_256x64`` assertion, on in every run, with random
+       ``llr_ready`` in run ``test=backpressure``.
+   * - DR5
+     - Back-to-back 16K 256-QAM blocks share a beat, so the first block's
+       last cell becomes the next block's first.
+     - high
+     - Requests carry first and last lanes, beats carry a lane mask, the
+       fill stops at N_cells.
+     - Bench run ``test=shared_beats``: back-to-back 2,025-cell blocks in one
+       region against the model.
+   * - DR6
+     - A configuration packet under a queued or draining block of its
+       channel changes that block's length or mapping.
+     - high
+     - Each queue entry copies its channel's configuration at acceptance.
+     - Bench run ``test=reconfigure``: a packet with one block queued and one
+       draining.
+   * - DR7
+     - A reset of one domain alone leaves the FIFO pointers apart.
+     - high
+     - Each reset is seen in both domains, both FIFO sides stay empty until
+       both clear, outstanding beats are drained and dropped, and the AXI
+       valids are gated by ``aresetn``.
+     - Bench runs ``test=core_reset`` and ``test=fabric_reset``: each reset
+       alone in mid-traffic, then an access in the first cycle after it.
+   * - DR8
+     - A net that drives only a bank's M4 clock pin breaks the M6/M7 trunk
+       rule and clocks the bank early.
+     - medium
+     - Each bank's clock pin shares a leaf net with ungated flops of its
+       merge controller.
+     - Routed-database rule report and the clock skew script, with bank
+       clock pins included. Not yet run (needs the clock tree).
+   * - DR9
+     - An LVT tree over about 500 um misses the 350 ps insertion delay at SS.
+     - medium
+     - SLVT trunk, gates and clock buffers within the SLVT limit, equal leaf
+       depth, a latency budget per segment.
+     - Clock latency and skew script at SS on the first clock-tree
+       database. Not yet run.
+   * - DR10
+     - The cell estimate leaves no room for hold, tree and repair cells.
+     - medium
+     - A line for them in the sizing table, and ``NUM_DU`` chosen from the
+       measured additions.
+     - Cell counts at first synthesis and at placement, in the run records.
