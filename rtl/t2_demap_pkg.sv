@@ -64,7 +64,7 @@ package t2_demap_pkg;
   typedef struct packed {
     logic [ROW_W-1:0] row;
     logic half;
-    cell_t cell;
+    cell_t data;
   } bank_entry_t;
 
   localparam int ENTRY_W = $bits(bank_entry_t);

@@ -1,0 +1,754 @@
+// Top-level testbench of t2_demap, run once per vector set in tests/cases/
+module t2_demap_tb;
+
+  localparam int MAX_OPS = 1024;
+  localparam int MAX_BEATS = 1 << 16;
+  localparam int MAX_REQUESTS = 1 << 16;
+  localparam int MAX_BLOCKS = 256;
+  localparam int MAX_PRINTED = 30;
+  localparam int MAX_ERRORS = 500;
+  localparam int STALL_CYCLES = 60000;
+  localparam int NO_BLOCK = 32'h00FF_FFFF;
+
+  // script opcodes, as written by tests/gen_cases.py
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_COMMAND = 8'h01;
+  localparam logic [7:0] OP_WAIT_BEATS = 8'h02;
+  localparam logic [7:0] OP_IDLE = 8'h03;
+  localparam logic [7:0] OP_SETUP = 8'h04;
+  localparam logic [7:0] OP_WAIT_RETURNED = 8'h05;
+  localparam logic [7:0] OP_CORE_RESET = 8'h06;
+  localparam logic [7:0] OP_FABRIC_RESET = 8'h07;
+  localparam logic [7:0] OP_TOTALS = 8'h08;
+  localparam logic [7:0] OP_FIGURE = 8'h09;
+
+  // run options
+  string test_name;
+  int unsigned seed;
+  real clk_period_ns;
+  real aclk_period_ns;
+  bit clocks_on;
+  bit options_ready;
+  bit verbose;
+
+  // settings from the script
+  int latency_ns;
+  int jitter_ns;
+  int llr_ready_percent;
+  int arready_percent;
+  int rvalid_percent;
+  int command_gap_percent;
+
+  // vectors
+  logic [71:0] script [MAX_OPS];
+  logic [63:0] expected_beat [MAX_BEATS];
+  logic [27:0] expected_request [MAX_REQUESTS];
+  logic [79:0] block_table [MAX_BLOCKS];
+  int beat_total;
+  int request_total;
+  int block_total;
+  int block_beat_start [MAX_BLOCKS];
+  int block_beat_count [MAX_BLOCKS];
+  int block_request_start [MAX_BLOCKS];
+  int block_request_count [MAX_BLOCKS];
+
+  // clocks and resets
+  logic clk;
+  logic aclk;
+  logic rst_n;
+  logic aresetn;
+
+  // DUT ports
+  logic cmd_valid;
+  logic cmd_ready;
+  logic [63:0] cmd_data;
+  logic [31:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic [2:0] m_axi_arsize;
+  logic [1:0] m_axi_arburst;
+  logic m_axi_arvalid;
+  logic m_axi_arready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0] m_axi_rresp;
+  logic m_axi_rlast;
+  logic m_axi_rvalid;
+  logic m_axi_rready;
+  logic llr_valid;
+  logic llr_ready;
+  logic [47:0] llr_data;
+  logic [15:0] llr_tag;
+  logic [15:0] scan_out;
+
+  t2_demap dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .aclk           (aclk),
+    .aresetn        (aresetn),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arsize   (m_axi_arsize),
+    .m_axi_arburst  (m_axi_arburst),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .llr_valid      (llr_valid),
+    .llr_ready      (llr_ready),
+    .llr_data       (llr_data),
+    .llr_tag        (llr_tag),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  axi_slave_model u_dram (
+    .aclk             (aclk),
+    .aresetn          (aresetn),
+    .latency_ns       (latency_ns),
+    .jitter_ns        (jitter_ns),
+    .arready_percent  (arready_percent),
+    .rvalid_percent   (rvalid_percent),
+    .araddr           (m_axi_araddr),
+    .arlen            (m_axi_arlen),
+    .arvalid          (m_axi_arvalid),
+    .arready          (m_axi_arready),
+    .rdata            (m_axi_rdata),
+    .rresp            (m_axi_rresp),
+    .rlast            (m_axi_rlast),
+    .rvalid           (m_axi_rvalid),
+    .rready           (m_axi_rready)
+  );
+
+  // error reporting
+  int errors;
+  bit run_over;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= MAX_PRINTED) begin
+      $display("BENCH ERROR %0.3f ns: %s", $realtime / 1ns, message);
+    end
+  endfunction
+
+  function automatic string llr_list(input logic [47:0] data);
+    string text;
+    text = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      text = {text, $sformatf(" %0d", $signed(data[6 * lane +: 6]))};
+    end
+    return text;
+  endfunction
+
+  function automatic string tag_text(input logic [15:0] tag);
+    return $sformatf("ch %0d frame %0d first %0d last %0d error %0d", tag[4:0], tag[12:5], tag[13], tag[14], tag[15]);
+  endfunction
+
+  function automatic int block_of_beat(input int index);
+    for (int block = 0; block < block_total; block++) begin
+      if (index >= block_beat_start[block] && index < block_beat_start[block] + block_beat_count[block]) begin
+        return block;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int block_of_request(input int index);
+    for (int block = 0; block < block_total; block++) begin
+      if (index >= block_request_start[block] && index < block_request_start[block] + block_request_count[block]) begin
+        return block;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Clocks stop at the end of a run, so the simulation ends with the verdict as its last line.
+  task automatic end_run();
+    run_over = 1'b1;
+    clocks_on = 1'b0;
+    $display("BENCH INFO run %s: %0d LLR beats and %0d DRAM beat requests checked, %0d clk cycles",
+             test_name, beats_checked, requests_checked, clk_cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH INFO %0d errors", errors);
+      $display("BENCH FAIL");
+      $stop;
+    end
+  endtask
+
+  // run options
+  initial begin
+    clocks_on = 1'b1;
+    options_ready = 1'b0;
+    errors = 0;
+    run_over = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 0.943;
+    end
+    aclk_period_ns = 1.25;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    latency_ns = 150;
+    jitter_ns = 0;
+    llr_ready_percent = 100;
+    arready_percent = 100;
+    rvalid_percent = 100;
+    command_gap_percent = 0;
+    options_ready = 1'b1;
+  end
+
+  // Edges are placed on an exact grid, so that a period of 0.943 ns does not drift at 1 ps resolution.
+  initial begin
+    real edge_time;
+    clk = 1'b0;
+    wait (options_ready);
+    edge_time = 0.0;
+    while (clocks_on) begin
+      edge_time += clk_period_ns / 2.0;
+      #(edge_time * 1ns - $realtime);
+      clk = !clk;
+    end
+  end
+
+  initial begin
+    real edge_time;
+    aclk = 1'b0;
+    wait (options_ready);
+    edge_time = 0.0;
+    while (clocks_on) begin
+      edge_time += aclk_period_ns / 2.0;
+      #(edge_time * 1ns - $realtime);
+      aclk = !aclk;
+    end
+  end
+
+  // cycle count and reset history, clk side
+  int clk_cycle;
+  logic [3:0] core_history;
+  int stall;
+  int stall_limit;
+
+  initial begin
+    clk_cycle = 0;
+    core_history = '0;
+    stall = 0;
+  end
+
+  always @(posedge clk) begin
+    clk_cycle++;
+    core_history <= {core_history[2:0], rst_n};
+  end
+
+  // core reset in force for the outputs: rst_n was low at the second and third edge before this one
+  logic core_reset_inside;
+  logic core_reset_near;
+  assign core_reset_inside = !core_history[1] && !core_history[2];
+  assign core_reset_near = !rst_n || (core_history != 4'hF);
+
+  // watchdog
+  always @(posedge clk) begin
+    if (!run_over && options_ready) begin
+      stall++;
+      if (stall > STALL_CYCLES) begin
+        fail($sformatf("watchdog: no command, LLR beat or AXI transfer for %0d clk cycles (LLR beat %0d of %0d, request %0d of %0d)",
+                       STALL_CYCLES, beat_index, beat_total, request_index, request_total));
+        end_run();
+      end else if (block_total > 0 && clk_cycle > stall_limit) begin
+        fail($sformatf("watchdog: run longer than %0d clk cycles", stall_limit));
+        end_run();
+      end else if (errors > MAX_ERRORS) begin
+        end_run();
+      end
+    end
+  end
+
+  // command port
+  int commands_taken;
+  int command_wait;
+
+  initial begin
+    commands_taken = 0;
+    command_wait = 0;
+  end
+
+  always @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      commands_taken++;
+      stall = 0;
+      if (verbose) begin
+        $display("BENCH TRACE %0.3f ns: command %0d taken, %016h", $realtime / 1ns, commands_taken, cmd_data);
+      end
+    end
+    if (core_reset_inside && cmd_ready) begin
+      fail("cmd_ready high during core reset");
+    end
+
+    // packets and ignored words are taken in the cycle they are offered
+    if (cmd_valid && cmd_data[63:62] != 2'b10 && !core_reset_near) begin
+      if (!cmd_ready) begin
+        command_wait++;
+      end else if (command_wait > 0) begin
+        fail($sformatf("word %016h of kind %b held for %0d cycles before cmd_ready", cmd_data, cmd_data[63:62], command_wait));
+        command_wait = 0;
+      end
+    end else begin
+      command_wait = 0;
+    end
+  end
+
+  task automatic send_command(input logic [63:0] word);
+    int taken;
+    while (command_gap_percent > 0 && $urandom_range(99) < command_gap_percent) begin
+      @(negedge clk);
+    end
+    cmd_valid = 1'b1;
+    cmd_data = word;
+    taken = commands_taken;
+    wait (commands_taken != taken);
+    @(negedge clk);
+    cmd_valid = 1'b0;
+  endtask
+
+  // LLR port
+  int beat_index;
+  int beats_checked;
+  int llr_jump_request;
+  int llr_jump_done;
+  int llr_jump_target;
+  longint block_last_cycle [MAX_BLOCKS];
+  logic llr_held;
+  logic [63:0] llr_held_beat;
+
+  initial begin
+    beat_index = 0;
+    beats_checked = 0;
+    llr_jump_request = 0;
+    llr_jump_done = 0;
+    llr_held = 1'b0;
+    llr_ready = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    llr_ready <= ($urandom_range(99) < llr_ready_percent);
+  end
+
+  always @(posedge clk) begin
+    // after a core reset the expected stream continues with the blocks sent after it
+    if (llr_jump_done != llr_jump_request) begin
+      if (beat_index > llr_jump_target) begin
+        fail($sformatf("%0d LLR beats before the core reset, only %0d expected", beat_index, llr_jump_target));
+      end
+      beat_index = llr_jump_target;
+      llr_jump_done = llr_jump_request;
+    end
+
+    if (core_reset_inside && llr_valid) begin
+      fail("llr_valid high during core reset");
+    end
+
+    if (llr_held && !core_reset_near) begin
+      if (!llr_valid) begin
+        fail($sformatf("llr_valid dropped before llr_ready at LLR beat %0d", beat_index));
+      end else if ({llr_tag, llr_data} != llr_held_beat) begin
+        fail($sformatf("LLR beat changed before llr_ready at LLR beat %0d: %016h then %016h", beat_index, llr_held_beat, {llr_tag, llr_data}));
+      end
+    end
+    llr_held <= llr_valid && !llr_ready;
+    llr_held_beat <= {llr_tag, llr_data};
+
+    if (llr_valid && llr_ready) begin
+      stall = 0;
+      if (verbose && (llr_tag[13] || llr_tag[14])) begin
+        $display("BENCH TRACE %0.3f ns: LLR beat %0d, %s", $realtime / 1ns, beat_index, tag_text(llr_tag));
+      end
+      if (beat_index >= beat_total) begin
+        fail($sformatf("LLR beat beyond the %0d expected: tag %s, LLRs%s", beat_total, tag_text(llr_tag), llr_list(llr_data)));
+      end else begin
+        check_beat(beat_index);
+        beats_checked++;
+      end
+      beat_index++;
+    end
+  end
+
+  task automatic check_beat(input int index);
+    logic [63:0] expected;
+    int block;
+    expected = expected_beat[index];
+    block = block_of_beat(index);
+    if ({llr_tag, llr_data} != expected) begin
+      fail($sformatf("LLR beat %0d (block %0d beat %0d): expected %s, LLRs%s; got %s, LLRs%s",
+                     index, block, index - block_beat_start[block], tag_text(expected[63:48]), llr_list(expected[47:0]),
+                     tag_text(llr_tag), llr_list(llr_data)));
+    end
+    if (block >= 0 && index == block_beat_start[block] + block_beat_count[block] - 1) begin
+      block_last_cycle[block] = longint'(clk_cycle);
+    end
+  endtask
+
+  // AXI read channels
+  int request_index;
+  int requests_checked;
+  int outstanding;
+  int requested [MAX_BLOCKS];
+  int returned [MAX_BLOCKS];
+  int in_flight [$];
+  logic [3:0] core_history_aclk;
+  logic [3:0] fabric_history;
+  logic address_active;
+  realtime address_rise;
+  realtime core_fall;
+  logic core_switch;
+  logic core_recovering;
+  int core_target;
+  int fabric_jump_request;
+  int fabric_jump_done;
+  int fabric_target;
+  logic address_held;
+  logic [42:0] address_held_fields;
+
+  initial begin
+    request_index = 0;
+    requests_checked = 0;
+    outstanding = 0;
+    core_history_aclk = '0;
+    fabric_history = '0;
+    address_active = 1'b0;
+    address_rise = 0.0;
+    core_fall = 0.0;
+    core_switch = 1'b0;
+    core_recovering = 1'b0;
+    fabric_jump_request = 0;
+    fabric_jump_done = 0;
+    address_held = 1'b0;
+    for (int block = 0; block < MAX_BLOCKS; block++) begin
+      requested[block] = 0;
+      returned[block] = 0;
+      block_last_cycle[block] = 0;
+    end
+  end
+
+  // arvalid and rready fall with aresetn, without a clock edge
+  always @(negedge aresetn) begin
+    #1ps;
+    if (m_axi_arvalid || m_axi_rready) begin
+      fail($sformatf("arvalid %b rready %b just after aresetn fell", m_axi_arvalid, m_axi_rready));
+    end
+  end
+
+  always @(posedge aclk) begin
+    core_history_aclk <= {core_history_aclk[2:0], rst_n};
+    fabric_history <= {fabric_history[2:0], aresetn};
+
+    if (!rst_n && core_history_aclk[0]) begin
+      core_fall = $realtime;
+      core_switch = 1'b1;
+      core_recovering = 1'b1;
+    end
+
+    if (!aresetn) begin
+      if (m_axi_arvalid || m_axi_rready) begin
+        fail($sformatf("arvalid %b rready %b while aresetn is low", m_axi_arvalid, m_axi_rready));
+      end
+      if (fabric_jump_done != fabric_jump_request) begin
+        request_index = fabric_target;
+        fabric_jump_done = fabric_jump_request;
+      end
+      outstanding = 0;
+      in_flight.delete();
+      address_active = 1'b0;
+      address_held <= 1'b0;
+    end else begin
+      address_channel();
+      data_channel();
+      if (core_recovering && rst_n && outstanding == 0) begin
+        core_recovering = 1'b0;
+      end
+    end
+  end
+
+  task automatic address_channel();
+    // a new request
+    if (m_axi_arvalid && !address_active) begin
+      address_active = 1'b1;
+      address_rise = $realtime;
+      if (!core_history_aclk[0] && !core_history_aclk[1] && !core_history_aclk[2]) begin
+        fail("burst requested during core reset");
+      end else if (core_recovering && $realtime > core_fall + 4 * aclk_period_ns * 1ns) begin
+        fail($sformatf("burst requested after a core reset with %0d bursts still outstanding", outstanding));
+      end
+    end
+
+    // fields stay until arready
+    if (address_held) begin
+      if (!m_axi_arvalid) begin
+        fail("arvalid dropped before arready");
+      end else if ({m_axi_araddr, m_axi_arlen, m_axi_arsize} != address_held_fields[42:0]) begin
+        fail($sformatf("read address changed before arready: %08h len %0d, then %08h len %0d",
+                       address_held_fields[42:11], address_held_fields[10:3], m_axi_araddr, m_axi_arlen));
+      end
+    end
+    address_held <= m_axi_arvalid && !m_axi_arready;
+    address_held_fields <= {m_axi_araddr, m_axi_arlen, m_axi_arsize};
+
+    if (m_axi_arvalid && m_axi_arready) begin
+      stall = 0;
+      address_active = 1'b0;
+      if (verbose) begin
+        $display("BENCH TRACE %0.3f ns: burst %08h len %0d, request %0d", $realtime / 1ns, m_axi_araddr, m_axi_arlen, request_index);
+      end
+
+      // bursts issued after the core reset belong to the blocks sent after it
+      if (core_switch && address_rise > core_fall + 4 * aclk_period_ns * 1ns) begin
+        request_index = core_target;
+        core_switch = 1'b0;
+      end
+      check_burst();
+    end
+  endtask
+
+  task automatic check_burst();
+    int block;
+    logic [27:0] beat_address;
+    if (m_axi_araddr[3:0] != 4'h0) begin
+      fail($sformatf("burst address %08h not 16-byte aligned", m_axi_araddr));
+    end
+    if (m_axi_arlen > 8'd15) begin
+      fail($sformatf("burst at %08h with arlen %0d", m_axi_araddr, m_axi_arlen));
+    end
+    if (m_axi_arsize != 3'b100) begin
+      fail($sformatf("burst at %08h with arsize %b", m_axi_araddr, m_axi_arsize));
+    end
+    if (m_axi_arburst != 2'b01) begin
+      fail($sformatf("burst at %08h with arburst %b", m_axi_araddr, m_axi_arburst));
+    end
+    if (int'(m_axi_araddr[7:0]) + 16 * (int'(m_axi_arlen) + 1) > 256) begin
+      fail($sformatf("burst at %08h of %0d beats crosses a 256-byte boundary", m_axi_araddr, int'(m_axi_arlen) + 1));
+    end
+    if (outstanding >= 8) begin
+      fail($sformatf("burst at %08h accepted with %0d bursts outstanding", m_axi_araddr, outstanding));
+    end
+    outstanding++;
+
+    for (int beat = 0; beat <= int'(m_axi_arlen); beat++) begin
+      beat_address = m_axi_araddr[31:4] + 28'(beat);
+      block = -1;
+      if (request_index >= request_total) begin
+        fail($sformatf("DRAM beat %08h requested beyond the %0d expected", {beat_address, 4'h0}, request_total));
+      end else begin
+        block = block_of_request(request_index);
+        if (beat_address != expected_request[request_index]) begin
+          fail($sformatf("DRAM request %0d (block %0d beat %0d): expected beat %08h, got %08h",
+                         request_index, block, request_index - block_request_start[block],
+                         {expected_request[request_index], 4'h0}, {beat_address, 4'h0}));
+        end
+        requested[block]++;
+        requests_checked++;
+      end
+      in_flight.push_back(block);
+      request_index++;
+    end
+  endtask
+
+  task automatic data_channel();
+    int block;
+    if (core_history_aclk[2:0] == 3'b000 && fabric_history[2:0] == 3'b111 && m_axi_rvalid && !m_axi_rready) begin
+      fail("rready low for an outstanding burst during core reset");
+    end
+    if (m_axi_rvalid && m_axi_rready) begin
+      stall = 0;
+      if (in_flight.size() == 0) begin
+        fail("read data accepted with no burst outstanding");
+      end else begin
+        block = in_flight.pop_front();
+        if (block >= 0) begin
+          returned[block]++;
+        end
+      end
+      if (m_axi_rlast) begin
+        outstanding--;
+      end
+    end
+  endtask
+
+  // script
+  task automatic load_vectors();
+    string stem;
+    int file;
+    stem = {"tests/cases/", test_name};
+    file = $fopen({stem, ".script.hex"}, "r");
+    if (file == 0) begin
+      fail($sformatf("no vectors for run %s under tests/cases/", test_name));
+      end_run();
+      return;
+    end
+    $fclose(file);
+    $readmemh({stem, ".script.hex"}, script);
+    $readmemh({stem, ".llr.hex"}, expected_beat);
+    $readmemh({stem, ".ar.hex"}, expected_request);
+    $readmemh({stem, ".blocks.hex"}, block_table);
+
+    if (script[0][71:64] != OP_TOTALS) begin
+      fail("script does not start with its totals");
+    end
+    beat_total = int'(script[0][23:0]);
+    request_total = int'(script[0][47:24]);
+    block_total = int'(script[0][63:48]);
+    for (int block = 0; block < block_total; block++) begin
+      block_beat_start[block] = int'(block_table[block][79:56]);
+      block_beat_count[block] = int'(block_table[block][55:40]);
+      block_request_start[block] = int'(block_table[block][39:16]);
+      block_request_count[block] = int'(block_table[block][15:0]);
+    end
+    stall_limit = 40 * beat_total + 100000;
+  endtask
+
+  task automatic apply_setup(input logic [63:0] data);
+    latency_ns = int'(data[15:0]);
+    llr_ready_percent = int'(data[23:16]);
+    arready_percent = int'(data[31:24]);
+    rvalid_percent = int'(data[39:32]);
+    command_gap_percent = int'(data[47:40]);
+    jitter_ns = int'(data[63:48]);
+  endtask
+
+  task automatic core_reset(input logic [63:0] data);
+    int waited;
+    waited = 0;
+    while (outstanding < 2 && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (outstanding < 2) begin
+      fail("core reset: fewer than two bursts outstanding");
+    end
+    $display("BENCH INFO %0.3f ns: rst_n low at LLR beat %0d, request %0d, %0d bursts outstanding",
+             $realtime / 1ns, beat_index, request_index, outstanding);
+    core_target = int'(data[47:24]);
+    rst_n = 1'b0;
+    repeat (int'(data[63:48])) @(negedge clk);
+    llr_jump_target = int'(data[23:0]);
+    llr_jump_request++;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset(input logic [63:0] data);
+    int cut;
+    cut = int'(data[47:24]);
+    @(negedge aclk);
+    if (cut != NO_BLOCK) begin
+      if (requested[cut] <= 16 || returned[cut] >= block_request_count[cut]) begin
+        fail($sformatf("aresetn: block %0d is not filling (%0d of %0d beats requested, %0d returned)",
+                       cut, requested[cut], block_request_count[cut], returned[cut]));
+      end
+    end
+    $display("BENCH INFO %0.3f ns: aresetn low at LLR beat %0d, request %0d, %0d bursts outstanding",
+             $realtime / 1ns, beat_index, request_index, outstanding);
+    fabric_target = int'(data[23:0]);
+    fabric_jump_request++;
+    aresetn = 1'b0;
+    repeat (int'(data[63:48])) @(negedge aclk);
+    aresetn = 1'b1;
+    @(negedge clk);
+  endtask
+
+  // The figure counts the cells of every block after the first over the clk cycles from the
+  // last beat of the first block to the last beat of the last one, so it spans whole block
+  // periods in steady state and leaves out the first fetch.
+  task automatic report_figure(input logic [63:0] data);
+    int first;
+    int last;
+    longint cells;
+    longint cycles;
+    first = int'(data[15:0]);
+    last = int'(data[31:16]);
+    cells = longint'(data[63:32]);
+    cycles = block_last_cycle[last] - block_last_cycle[first];
+    if (cycles <= 0) begin
+      fail("no block period to measure");
+    end else begin
+      $display("BENCH INFO %0d cells in %0d clk cycles, from the last beat of block %0d to that of block %0d",
+               cells, cycles, first, last);
+      $display("FIGURE qam256_cells_per_kcycle %0d", cells * 1000 / cycles);
+    end
+  endtask
+
+  // The script drives the ports on falling edges. Verilator lets a process woken by a rising
+  // edge update an input before the design samples it, so driving there would race.
+  initial begin : run_script
+    logic [7:0] code;
+    logic [63:0] data;
+    int waited;
+
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    block_total = 0;
+    beat_total = 0;
+    request_total = 0;
+    stall_limit = 100000;
+    wait (options_ready);
+    load_vectors();
+
+    // both resets at the start
+    repeat (8) @(negedge aclk);
+    aresetn = 1'b1;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+
+    for (int pc = 1; pc < MAX_OPS && !run_over; pc++) begin
+      code = script[pc][71:64];
+      data = script[pc][63:0];
+      if (code == OP_END) begin
+        break;
+      end
+      case (code)
+        OP_COMMAND: send_command(data);
+        OP_WAIT_BEATS: begin
+          while (beat_index < int'(data[23:0])) @(negedge clk);
+        end
+        OP_IDLE: repeat (int'(data[31:0])) @(negedge clk);
+        OP_SETUP: apply_setup(data);
+        OP_WAIT_RETURNED: begin
+          while (returned[int'(data[23:0])] < int'(data[47:24])) @(negedge clk);
+        end
+        OP_CORE_RESET: core_reset(data);
+        OP_FABRIC_RESET: fabric_reset(data);
+        OP_FIGURE: report_figure(data);
+        default: fail($sformatf("unknown script operation %02h at line %0d", code, pc));
+      endcase
+    end
+
+    // every beat delivered, every burst returned, then nothing more
+    while (beat_index < beat_total) @(negedge clk);
+    waited = 0;
+    while ((request_index < request_total || outstanding > 0) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (request_index != request_total) begin
+      fail($sformatf("%0d DRAM beats requested, %0d expected", request_index, request_total));
+    end
+    if (outstanding != 0) begin
+      fail($sformatf("%0d bursts outstanding at the end", outstanding));
+    end
+    repeat (500) @(negedge clk);
+    if (!run_over) begin
+      end_run();
+    end
+  end
+
+endmodule
