@@ -89,9 +89,11 @@ defined.
 A descriptor enters a queue of four entries and takes a copy of its channel's
 table entry when it is accepted. A configuration packet therefore acts on
 later descriptors only, never on a block that is queued, filling or draining.
-``cmd_ready`` is low while the queue is full and the word on the port is a
-descriptor, and while the core side is in reset. Configuration packets and
-ignored words are accepted in one cycle.
+``cmd_ready`` comes from a register, so it cannot look at the word on the
+port. It is high while the queue has room and low while the queue is full or
+the core side is in reset. A configuration packet or ignored word that meets
+a full queue is taken in the next cycle. A descriptor waits until the queue
+has room.
 
 A descriptor whose channel is 28 to 31, or not configured since the last core
 reset, gives a block of exactly one LLR beat: eight zero LLRs with the first,

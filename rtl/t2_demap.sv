@@ -162,6 +162,7 @@ module t2_demap
     .clk               (clk),
     .reset             (core_reset),
     .fabric_reset      (fabric_reset_seen),
+    .scan_en           (scan_en),
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),
     .cmd_data          (cmd_data),

@@ -295,11 +295,11 @@ module t2_demap_tb;
       fail("cmd_ready high during core reset");
     end
 
-    // packets and ignored words are taken in the cycle they are offered
+    // packets and ignored words wait at most one cycle, behind a full queue
     if (cmd_valid && cmd_data[63:62] != 2'b10 && !core_reset_near) begin
       if (!cmd_ready) begin
         command_wait++;
-      end else if (command_wait > 0) begin
+      end else if (command_wait > 1) begin
         fail($sformatf("word %016h of kind %b held for %0d cycles before cmd_ready", cmd_data, cmd_data[63:62], command_wait));
         command_wait = 0;
       end
