@@ -9,6 +9,7 @@ module t2_demap_tb;
   localparam int MAX_ERRORS = 500;
   localparam int STALL_CYCLES = 60000;
   localparam int NO_BLOCK = 32'h00FF_FFFF;
+  localparam int PREFETCH_BEATS = 16;
 
   // script opcodes, as written by tests/gen_cases.py
   localparam logic [7:0] OP_END = 8'h00;
@@ -21,6 +22,7 @@ module t2_demap_tb;
   localparam logic [7:0] OP_FABRIC_RESET = 8'h07;
   localparam logic [7:0] OP_TOTALS = 8'h08;
   localparam logic [7:0] OP_FIGURE = 8'h09;
+  localparam logic [7:0] OP_WAIT_REQUESTED = 8'h0A;
 
   // run options
   string test_name;
@@ -43,7 +45,7 @@ module t2_demap_tb;
   logic [71:0] script [MAX_OPS];
   logic [63:0] expected_beat [MAX_BEATS];
   logic [27:0] expected_request [MAX_REQUESTS];
-  logic [79:0] block_table [MAX_BLOCKS];
+  logic [107:0] block_table [MAX_BLOCKS];
   int beat_total;
   int request_total;
   int block_total;
@@ -51,6 +53,8 @@ module t2_demap_tb;
   int block_beat_count [MAX_BLOCKS];
   int block_request_start [MAX_BLOCKS];
   int block_request_count [MAX_BLOCKS];
+  int block_span_limit [MAX_BLOCKS];
+  bit block_cut [MAX_BLOCKS];
 
   // clocks and resets
   logic clk;
@@ -299,8 +303,10 @@ module t2_demap_tb;
     if (cmd_valid && cmd_data[63:62] != 2'b10 && !core_reset_near) begin
       if (!cmd_ready) begin
         command_wait++;
-      end else if (command_wait > 1) begin
-        fail($sformatf("word %016h of kind %b held for %0d cycles before cmd_ready", cmd_data, cmd_data[63:62], command_wait));
+      end else begin
+        if (command_wait > 1) begin
+          fail($sformatf("word %016h of kind %b held for %0d cycles before cmd_ready", cmd_data, cmd_data[63:62], command_wait));
+        end
         command_wait = 0;
       end
     end else begin
@@ -327,6 +333,7 @@ module t2_demap_tb;
   int llr_jump_request;
   int llr_jump_done;
   int llr_jump_target;
+  longint block_first_cycle [MAX_BLOCKS];
   longint block_last_cycle [MAX_BLOCKS];
   logic llr_held;
   logic [63:0] llr_held_beat;
@@ -393,8 +400,29 @@ module t2_demap_tb;
                      index, block, index - block_beat_start[block], tag_text(expected[63:48]), llr_list(expected[47:0]),
                      tag_text(llr_tag), llr_list(llr_data)));
     end
-    if (block >= 0 && index == block_beat_start[block] + block_beat_count[block] - 1) begin
+    if (block < 0) begin
+      return;
+    end
+
+    // The drain of a block read from the banks lasts from before its first beat until after
+    // it, so the next block must still be held to its first 16 beats here.
+    if (index == block_beat_start[block]) begin
+      block_first_cycle[block] = longint'(clk_cycle);
+      if (block_request_count[block] > 0 && !block_cut[block] && block + 1 < block_total) begin
+        if (requested[block + 1] > PREFETCH_BEATS) begin
+          fail($sformatf("block %0d: %0d beats of the next block requested at its first LLR beat, at most %0d while it drains",
+                         block, requested[block + 1], PREFETCH_BEATS));
+        end
+      end
+    end
+
+    // demapper rate with the block resident
+    if (index == block_beat_start[block] + block_beat_count[block] - 1) begin
       block_last_cycle[block] = longint'(clk_cycle);
+      if (block_span_limit[block] > 0 && block_last_cycle[block] - block_first_cycle[block] > longint'(block_span_limit[block])) begin
+        fail($sformatf("block %0d: %0d clk cycles from its first to its last LLR beat, at most %0d expected",
+                       block, block_last_cycle[block] - block_first_cycle[block], block_span_limit[block]));
+      end
     end
   endtask
 
@@ -436,6 +464,7 @@ module t2_demap_tb;
     for (int block = 0; block < MAX_BLOCKS; block++) begin
       requested[block] = 0;
       returned[block] = 0;
+      block_first_cycle[block] = 0;
       block_last_cycle[block] = 0;
     end
   end
@@ -465,6 +494,7 @@ module t2_demap_tb;
       if (fabric_jump_done != fabric_jump_request) begin
         request_index = fabric_target;
         fabric_jump_done = fabric_jump_request;
+        restart_counts(fabric_target);
       end
       outstanding = 0;
       in_flight.delete();
@@ -562,6 +592,19 @@ module t2_demap_tb;
     end
   endtask
 
+  // Queued blocks fetch again from their first beat, so their counts start again.
+  function automatic void restart_counts(input int index);
+    int first;
+    first = block_of_request(index);
+    if (first < 0) begin
+      return;
+    end
+    for (int block = first; block < block_total; block++) begin
+      requested[block] = 0;
+      returned[block] = 0;
+    end
+  endfunction
+
   task automatic data_channel();
     int block;
     if (core_history_aclk[2:0] == 3'b000 && fabric_history[2:0] == 3'b111 && m_axi_rvalid && !m_axi_rready) begin
@@ -607,10 +650,12 @@ module t2_demap_tb;
     request_total = int'(script[0][47:24]);
     block_total = int'(script[0][63:48]);
     for (int block = 0; block < block_total; block++) begin
-      block_beat_start[block] = int'(block_table[block][79:56]);
-      block_beat_count[block] = int'(block_table[block][55:40]);
-      block_request_start[block] = int'(block_table[block][39:16]);
-      block_request_count[block] = int'(block_table[block][15:0]);
+      block_beat_start[block] = int'(block_table[block][107:84]);
+      block_beat_count[block] = int'(block_table[block][83:68]);
+      block_request_start[block] = int'(block_table[block][67:44]);
+      block_request_count[block] = int'(block_table[block][43:28]);
+      block_span_limit[block] = int'(block_table[block][27:4]);
+      block_cut[block] = block_table[block][0];
     end
     stall_limit = 40 * beat_total + 100000;
   endtask
@@ -649,7 +694,7 @@ module t2_demap_tb;
     cut = int'(data[47:24]);
     @(negedge aclk);
     if (cut != NO_BLOCK) begin
-      if (requested[cut] <= 16 || returned[cut] >= block_request_count[cut]) begin
+      if (requested[cut] <= PREFETCH_BEATS || returned[cut] >= block_request_count[cut]) begin
         fail($sformatf("aresetn: block %0d is not filling (%0d of %0d beats requested, %0d returned)",
                        cut, requested[cut], block_request_count[cut], returned[cut]));
       end
@@ -724,6 +769,9 @@ module t2_demap_tb;
         OP_SETUP: apply_setup(data);
         OP_WAIT_RETURNED: begin
           while (returned[int'(data[23:0])] < int'(data[47:24])) @(negedge clk);
+        end
+        OP_WAIT_REQUESTED: begin
+          while (requested[int'(data[23:0])] < int'(data[47:24])) @(negedge clk);
         end
         OP_CORE_RESET: core_reset(data);
         OP_FABRIC_RESET: fabric_reset(data);

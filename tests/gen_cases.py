@@ -26,10 +26,16 @@ OP_CORE_RESET = 0x06
 OP_FABRIC_RESET = 0x07
 OP_TOTALS = 0x08
 OP_FIGURE = 0x09
+OP_WAIT_REQUESTED = 0x0A
 
 NO_BLOCK = 0xFFFFFF
+PREFETCH_BEATS = 16
 DRAM_BEATS = 1 << 16
 BEAT_BYTES = 16
+
+# Clock cycles allowed on top of the demapper's pace between a block's first and last beat,
+# for the pipeline steps at the ends of the block.
+SPAN_ALLOWANCE = 64
 
 # noise scales that keep most LLRs below the clamp
 SCALES = {0: (2, 10), 1: (6, 30), 2: (15, 80), 3: (30, 160)}
@@ -53,6 +59,7 @@ class Case:
         self.llr = []
         self.ar = []
         self.blocks = []
+        self.llr_ready = 100
 
     # script
 
@@ -67,6 +74,7 @@ class Case:
         data |= (command_gap & 0xFF) << 40
         data |= (jitter_ns & 0xFFFF) << 48
         self.op(OP_SETUP, data)
+        self.llr_ready = llr_ready
 
     def command(self, word):
         self.op(OP_COMMAND, word)
@@ -76,6 +84,9 @@ class Case:
 
     def wait_returned(self, block, count):
         self.op(OP_WAIT_RETURNED, block | (count << 24))
+
+    def wait_requested(self, block, count):
+        self.op(OP_WAIT_REQUESTED, block | (count << 24))
 
     def idle(self, cycles):
         self.op(OP_IDLE, cycles)
@@ -206,6 +217,13 @@ class Case:
         else:
             beats = model.block_beats(config, channel, frame, offset, shift, self.read_cell, frozenset(self.error_beats))
 
+        # With the sink always ready, a resident block leaves at the demapper's pace. The
+        # handshake settings in force when the block is queued decide whether it is checked.
+        span = 0
+        if cells and not cut and self.llr_ready == 100:
+            pace = 3 if config["constellation"] == 3 else 1
+            span = pace * cells + SPAN_ALLOWANCE
+
         index = len(self.blocks)
         self.blocks.append({
             "llr_start": len(self.llr),
@@ -213,6 +231,8 @@ class Case:
             "ar_start": len(self.ar),
             "ar_count": len(addresses),
             "cells": cells,
+            "span": span,
+            "cut": cut,
         })
         self.llr += beats
         self.ar += addresses
@@ -239,7 +259,8 @@ class Case:
 
         lines = [HEADER]
         for block in self.blocks:
-            lines.append(f"{block['llr_start']:06x}{block['llr_count']:04x}{block['ar_start']:06x}{block['ar_count']:04x}")
+            lines.append(f"{block['llr_start']:06x}{block['llr_count']:04x}{block['ar_start']:06x}{block['ar_count']:04x}"
+                         f"{block['span']:06x}{int(block['cut']):x}")
         (folder / f"{self.name}.blocks.hex").write_text("\n".join(lines) + "\n")
 
         # DRAM image, indexed by beat address bits [15:0]; bit 128 asks for an error response
@@ -322,6 +343,24 @@ def backpressure(seed):
         case.config(channel, code, rotated, False, case.rng.randint(*SCALES[code]), base)
     for number, (code, rotated, channel) in enumerate(plans):
         case.block(channel, 100 + number, case.rng.randrange(64), erase_rate=0.01, erase_pairs=3 if rotated else 0)
+
+    # The sink slows down 800 beats before the end of a rotated 256-QAM block, well above the
+    # 512 beats of the LLR FIFO, and stops once the next rotated block starts to fill. The
+    # next block's cells then follow the tail of the first without a gap, and its first point
+    # waits at the demapper while the last point before it takes its three cycles. That last
+    # point must not be erased, because an erased point takes one cycle.
+    settings = dict(latency_ns=40, jitter_ns=260, arready=60, rvalid=70, command_gap=30)
+    case.config(16, 3, True, False, 140, 0x30060018)
+    case.config(17, 2, True, False, 45, 0x3007001C)
+    ahead = case.block(16, 106, 5)
+    behind = case.block(17, 107, 9, erase_rate=0.01, erase_pairs=3)
+    case.wait_beats(case.end_of(ahead) - 800)
+    case.setup(llr_ready=4, **settings)
+    case.wait_requested(behind, PREFETCH_BEATS + 1)
+    case.setup(llr_ready=0, **settings)
+    case.wait_returned(behind, case.blocks[behind]["ar_count"])
+    case.idle(300)
+    case.setup(llr_ready=45, **settings)
     return case
 
 

@@ -13,10 +13,18 @@ root, with `+test=<run>`. It reads the five files of that run with `$readmemh`.
 | `workload` | three back-to-back 64K 256-QAM rotated blocks, DRAM answering 150 ns after each request, `llr_ready` always high, and the throughput figure |
 | `constellations` | every constellation with and without rotation on 16K blocks, with erased cells, points with one half or both halves erased, a base with bits [1:0] set, and the scale extremes |
 | `long_blocks` | 64K blocks of QPSK, 16-QAM and 64-QAM, which use the 15- and 14-bit permutations, with shifts of 0 and N_cells-1 |
-| `backpressure` | random `llr_ready`, `arready` and `rvalid`, random DRAM latency and gaps between command words, on every constellation |
+| `backpressure` | random `llr_ready`, `arready` and `rvalid`, random DRAM latency and gaps between command words, on every constellation, then a sink that slows down and stops so that the first point of a rotated block waits at the demapper behind the last point of the block before |
 | `shared` | 2,025-cell blocks at consecutive offsets sharing beats, an error response on one beat, unconfigured and out-of-range channels, ignored words, a block that wraps at the top of the address space, and configuration packets against queued and draining blocks of their channel |
 | `core_reset` | `rst_n` alone with bursts outstanding, a descriptor offered in the first cycle after it (its channel is unconfigured again), then new blocks |
 | `fabric_reset` | `aresetn` alone while a block drains (the queued block fetches again), then while a block fills (that block leaves as zero LLRs with the error flag), each followed by a command word in the first cycle after it |
+
+Besides the LLR beats and the DRAM requests themselves, the testbench checks two
+timing rules. When a block read from the banks sends its first LLR beat, at most
+16 beats of the next block may have been requested, because that block is held
+to its first 16 beats while the first one drains. A block queued while
+`llr_ready` is always high must also leave at the demapper's pace, so the time
+from its first to its last beat may be at most N_cells cycles (three times that
+for 256-QAM) plus 64.
 
 An optional `+seed=<n>` changes the random handshakes of the run, and `+period_ns=<ns>` sets the `clk` period (0.943 ns by default). `aclk` runs at 1.25 ns. With `+verbose` the testbench also prints every command word taken, every burst and the first and last beat of every block.
 
@@ -29,7 +37,7 @@ Every file begins with a comment line. All values are hexadecimal.
 | `<run>.script.hex` | an 8-bit operation and its 64-bit argument |
 | `<run>.llr.hex` | an expected LLR beat, `llr_tag` then `llr_data` |
 | `<run>.ar.hex` | an expected DRAM beat request, as byte address bits [31:4] |
-| `<run>.blocks.hex` | a block's first LLR beat (24 bits), LLR beat count (16), first request (24) and request count (16) |
+| `<run>.blocks.hex` | a block's first LLR beat (24 bits), LLR beat count (16), first request (24), request count (16), the most `clk` cycles from its first to its last beat or 0 for no limit (24), and 1 for a block cut by `aresetn` (4) |
 | `<run>.dram.hex` | a 16-byte DRAM beat at the slot given by address bits [19:4], with bit 128 set where the beat is answered with SLVERR |
 
 The first script line gives the totals: the LLR beat count in bits [23:0], the
@@ -46,4 +54,5 @@ operations are listed below.
 | 06 | pulse `rst_n` once two bursts are outstanding | first LLR beat [23:0] and first request [47:24] after the reset, `clk` cycles low [63:48] |
 | 07 | pulse `aresetn` | first request of the next block to fetch [23:0], block that must be filling or FFFFFF [47:24], `aclk` cycles low [63:48] |
 | 09 | print the throughput figure | first block [15:0], last block [31:16], cells in between [63:32] |
+| 0a | wait for DRAM beat requests of a block | block [23:0], count [47:24] |
 | 00 | end of script | |
