@@ -1,10 +1,9 @@
 // Max-log demapper for QPSK to 256-QAM, rotated or not, with NUM_DU distance units.
-// Each point is turned by a multiple of 90 degrees, and a one-half window is mirrored,
-// so that its candidates always lie in one fixed region. The units cover that region in
-// one to four issue cycles, the per-bit least distances are gathered over the cycles of
-// the point, and the LLR stages undo the turn by swapping bit lanes and flipping signs.
-// The whole pipeline stalls together. Its enable comes from the skid register at the
-// output, so neither in_ready nor any stage depends on out_ready within the cycle.
+// Each point is turned by a multiple of 90 degrees (and a one-half window mirrored) so
+// that its candidates lie in one fixed region, which the units cover in one to four
+// issue cycles. The per-bit least distances are gathered over those cycles, and the LLR
+// stages undo the turn by swapping bit lanes and flipping signs. The pipeline stalls as
+// a whole while the skid register at the output is full.
 module demap
   import t2_demap_pkg::*;
   import demap_tables_pkg::*;
@@ -99,7 +98,7 @@ module demap
   assign negative_q = in_point.q[6];
   assign live = erased_q ? plain_i : plain_q;
 
-  // reach[j] tells that the window starts above level j
+  // reach[j] is set when the window starts above level j
   always_comb begin
     for (int level = 0; level < 11; level++) begin
       reach256[level] = live >= QAM256_THRESHOLD[level + 2];
@@ -109,7 +108,8 @@ module demap
     end
   end
 
-  // An upper window is mirrored onto a lower one by a half turn.
+  // An upper window is mirrored onto a lower one by a half turn. A window bit picks the
+  // upper of the two levels with that residue.
   always_comb begin
     for (int residue = 0; residue < 5; residue++) begin
       window256[residue] = reach256[5] ? !reach256[10 - residue] : reach256[residue];
@@ -179,8 +179,8 @@ module demap
   logic issue_clk;
   logic signed [7:0] issue_sample_i;
   logic signed [7:0] issue_sample_q;
-  logic [4:0] issue_weight_i;
-  logic [4:0] issue_weight_q;
+  digit_t [2:0] issue_digits_i;
+  digit_t [2:0] issue_digits_q;
   logic [2:0] issue_kind;
   logic [4:0] issue_window;
   logic [1:0] issue_last_cycle;
@@ -215,8 +215,8 @@ module demap
   always_ff @(posedge issue_clk) begin
     issue_sample_i <= turned_i;
     issue_sample_q <= turned_q;
-    issue_weight_i <= turned_weight_i;
-    issue_weight_q <= turned_weight_q;
+    issue_digits_i <= weight_digits(turned_weight_i);
+    issue_digits_q <= weight_digits(turned_weight_q);
     issue_kind <= next_kind;
     issue_window <= next_window;
     issue_last_cycle <= last_cycle_of(next_kind);
@@ -349,10 +349,10 @@ module demap
   label_slot_t select_slot;
   label_slot_t square_slot;
   label_slot_t product_slot;
-  logic [4:0] select_weight_i;
-  logic [4:0] select_weight_q;
-  logic [4:0] square_weight_i;
-  logic [4:0] square_weight_q;
+  digit_t [2:0] select_digits_i;
+  digit_t [2:0] select_digits_q;
+  digit_t [2:0] square_digits_i;
+  digit_t [2:0] square_digits_q;
   logic select_first_beat;
   logic select_last_beat;
   logic square_first_beat;
@@ -376,8 +376,8 @@ module demap
     select_slot.kind <= issue_kind;
     select_slot.window <= issue_window;
     select_slot.cycle <= issue_cycle;
-    select_weight_i <= issue_weight_i;
-    select_weight_q <= issue_weight_q;
+    select_digits_i <= issue_digits_i;
+    select_digits_q <= issue_digits_q;
     select_first_beat <= issue_cycle == '0;
     select_last_beat <= issue_final;
     select_info <= issue_info;
@@ -385,8 +385,8 @@ module demap
 
   always_ff @(posedge square_clk) begin
     square_slot <= select_slot;
-    square_weight_i <= select_weight_i;
-    square_weight_q <= select_weight_q;
+    square_digits_i <= select_digits_i;
+    square_digits_q <= select_digits_q;
     square_first_beat <= select_first_beat;
     square_last_beat <= select_last_beat;
     square_info <= select_info;
@@ -408,32 +408,30 @@ module demap
   // distance units
   logic [NUM_DU-1:0][19:0] sum;
   logic [NUM_DU-1:0][19:0] distance;
-  logic [NUM_DU-1:0][7:0] label;
-  logic [NUM_DU-1:0] present;
+  logic [NUM_DU-1:0][1:0][7:0] member;
 
   for (genvar unit = 0; unit < NUM_DU; unit++) begin : g_unit
     distance_unit #(
       .UNIT  (unit),
       .NUM_DU(NUM_DU)
     ) u_distance_unit (
-      .select_clk (select_clk),
-      .square_clk (square_clk),
-      .product_clk(product_clk),
-      .compare_clk(compare_clk),
-      .select_phase(issue_phase),
+      .select_clk    (select_clk),
+      .square_clk    (square_clk),
+      .product_clk   (product_clk),
+      .compare_clk   (compare_clk),
+      .select_phase  (issue_phase),
       .select_rotated(issue_info.ctx.rotated),
-      .select_window(issue_window),
-      .sample_i   (issue_sample_i),
-      .sample_q   (issue_sample_q),
-      .weight_i   (square_weight_i),
-      .weight_q   (square_weight_q),
-      .label_kind (product_slot.kind),
-      .label_window(product_slot.window),
-      .label_cycle(product_slot.cycle),
-      .sum        (sum[unit]),
-      .distance   (distance[unit]),
-      .label      (label[unit]),
-      .present    (present[unit])
+      .select_window (issue_window),
+      .sample_i      (issue_sample_i),
+      .sample_q      (issue_sample_q),
+      .digits_i      (square_digits_i),
+      .digits_q      (square_digits_q),
+      .label_kind    (product_slot.kind),
+      .label_window  (product_slot.window),
+      .label_cycle   (product_slot.cycle),
+      .sum           (sum[unit]),
+      .distance      (distance[unit]),
+      .member        (member[unit])
     );
   end
 
@@ -450,8 +448,7 @@ module demap
       .compare_clk(compare_clk),
       .sum        (sum[BASE +: SIZE]),
       .distance   (distance[BASE +: SIZE]),
-      .label      (label[BASE +: SIZE]),
-      .present    (present[BASE +: SIZE]),
+      .member     (member[BASE +: SIZE]),
       .least      (group_least[group])
     );
   end
@@ -485,10 +482,11 @@ module demap
     gather_info <= merge_info;
   end
 
-  // LLR stages; a turn flips the first real or imaginary bit of the turned frame
+  // LLR stages
   logic [7:0] flip;
   logic [7:0][5:0] lane_llr;
 
+  // A turn inverts the first real or imaginary bit of the turned frame.
   assign flip[0] = gather_info.turn[1];
   assign flip[1] = gather_info.turn[1] ^ gather_info.turn[0];
   assign flip[7:2] = '0;

@@ -1,6 +1,6 @@
 // Least distance per bit and bit value over one group of distance units.
 // The compare stage registers the order of every pair of units in the group. In the
-// next stage each of the sixteen results is the member that beats every other member,
+// next stage each of the sixteen results is the unit that beats every other eligible unit,
 // picked with one-hot selects, which is cheaper than sixteen compare-select trees.
 module demap_min_group #(
   parameter int SIZE = 8
@@ -8,8 +8,7 @@ module demap_min_group #(
   input  logic compare_clk,
   input  logic [SIZE-1:0][19:0] sum,
   input  logic [SIZE-1:0][19:0] distance,
-  input  logic [SIZE-1:0][7:0] label,
-  input  logic [SIZE-1:0] present,
+  input  logic [SIZE-1:0][1:0][7:0] member,
   output logic [1:0][7:0][19:0] least
 );
 
@@ -37,8 +36,8 @@ module demap_min_group #(
     order <= order_next;
   end
 
-  // one-hot pick per bit and bit value; ties go to the lower unit
-  logic [SIZE-1:0] member;
+  // One-hot pick per bit and bit value. Ties go to the lower unit.
+  logic [SIZE-1:0] eligible;
   logic [SIZE-1:0] wins;
   logic [19:0] chosen;
 
@@ -46,22 +45,22 @@ module demap_min_group #(
     for (int value = 0; value < 2; value++) begin
       for (int position = 0; position < 8; position++) begin
         for (int unit = 0; unit < SIZE; unit++) begin
-          member[unit] = present[unit] && label[unit][position] == 1'(value);
+          eligible[unit] = member[unit][value][position];
         end
 
         chosen = '0;
         for (int unit = 0; unit < SIZE; unit++) begin
-          wins[unit] = member[unit];
+          wins[unit] = eligible[unit];
           for (int other = 0; other < unit; other++) begin
-            wins[unit] = wins[unit] && !(member[other] && order[pair_index(other, unit)]);
+            wins[unit] = wins[unit] && !(eligible[other] && order[pair_index(other, unit)]);
           end
           for (int other = unit + 1; other < SIZE; other++) begin
-            wins[unit] = wins[unit] && !(member[other] && !order[pair_index(unit, other)]);
+            wins[unit] = wins[unit] && !(eligible[other] && !order[pair_index(unit, other)]);
           end
           chosen = chosen | ({20{wins[unit]}} & distance[unit]);
         end
 
-        least[value][position] = (member == '0) ? '1 : chosen;
+        least[value][position] = (eligible == '0) ? '1 : chosen;
       end
     end
   end

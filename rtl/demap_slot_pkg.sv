@@ -13,6 +13,32 @@ package demap_slot_pkg;
   // one-hot issue phase, bit kind * 4 + cycle
   localparam int PHASES = 32;
 
+  // radix-4 digit of a weight, one of -2, -1, 0, 1, 2
+  typedef struct packed {
+    logic negative;
+    logic two;
+    logic one;
+  } digit_t;
+
+  // A 5-bit weight gives three digits, the last never negative.
+  function automatic digit_t [2:0] weight_digits(logic [4:0] weight);
+    digit_t [2:0] digits;
+    logic [6:0] padded;
+    logic [2:0] window;
+    padded = {1'b0, weight, 1'b0};
+    for (int position = 0; position < 3; position++) begin
+      window = padded[2 * position +: 3];
+      case (window)
+        3'b001, 3'b010: digits[position] = '{negative: 1'b0, two: 1'b0, one: 1'b1};
+        3'b011: digits[position] = '{negative: 1'b0, two: 1'b1, one: 1'b0};
+        3'b100: digits[position] = '{negative: 1'b1, two: 1'b1, one: 1'b0};
+        3'b101, 3'b110: digits[position] = '{negative: 1'b1, two: 1'b0, one: 1'b1};
+        default: digits[position] = '0;
+      endcase
+    end
+    return digits;
+  endfunction
+
   function automatic int candidate_count(logic [2:0] kind);
     case (kind)
       KIND_QPSK: return 4;

@@ -1,5 +1,5 @@
 // One distance unit of the demapper: candidate lookup, squared offsets, weights and sum.
-// The demap stage turns every point so that its candidates fall in one fixed region, so
+// The demapper turns every point so that its candidates fall in one fixed region, so
 // this unit only meets one candidate per kind, cycle and window variant. Its coordinate
 // and label tables are built from those few candidates when the design is elaborated.
 module distance_unit
@@ -21,9 +21,9 @@ module distance_unit
   input  logic signed [7:0] sample_i,
   input  logic signed [7:0] sample_q,
 
-  // product stage
-  input  logic [4:0] weight_i,
-  input  logic [4:0] weight_q,
+  // product stage, weights as radix-4 digits
+  input  digit_t [2:0] digits_i,
+  input  digit_t [2:0] digits_q,
 
   // compare stage
   input  logic [2:0] label_kind,
@@ -31,8 +31,7 @@ module distance_unit
   input  logic [1:0] label_cycle,
   output logic [19:0] sum,
   output logic [19:0] distance,
-  output logic [7:0] label,
-  output logic present
+  output logic [1:0][7:0] member
 );
 
   localparam int COORDINATE_ENTRIES = 128;
@@ -203,6 +202,7 @@ module distance_unit
       end
     end
   end
+
   assign difference_i = 9'(sample_i) - 9'(signed'(point[15:8]));
   assign difference_q = 9'(sample_q) - 9'(signed'(point[7:0]));
   assign offset_i_next = difference_i[8] ? 7'(-difference_i) : difference_i[6:0];
@@ -250,25 +250,46 @@ module distance_unit
   assign square_i = {square_i_kept[12:1], 1'b0, square_i_kept[0]};
   assign square_q = {square_q_kept[12:1], 1'b0, square_q_kept[0]};
 
+  // The weight is applied as three radix-4 digits, coded once per point, so the sum has
+  // three rows. A negative row is the one's complement, and its missing one is added at
+  // the row's lowest bit.
+  function automatic logic [18:0] weighted(logic [13:0] square, digit_t [2:0] digits);
+    logic [2:0][14:0] multiple;
+    logic [18:0] row_low;
+    logic [18:0] row_middle;
+    logic [18:0] row_high;
+    for (int position = 0; position < 3; position++) begin
+      multiple[position] = ({15{digits[position].one}} & 15'(square)) | ({15{digits[position].two}} & {square, 1'b0});
+    end
+    row_low = {{4{digits[0].negative}}, multiple[0] ^ {15{digits[0].negative}}};
+    row_middle = {{2{digits[1].negative}}, multiple[1] ^ {15{digits[1].negative}}, 2'b00};
+    row_high = {multiple[2], 4'b0000};
+    return row_low + row_middle + row_high + 19'(digits[0].negative) + {16'd0, digits[1].negative, 2'b00};
+  endfunction
+
   // product stage
   logic [18:0] product_i;
   logic [18:0] product_q;
 
   always_ff @(posedge product_clk) begin
-    product_i <= 19'(weight_i) * 19'(square_i);
-    product_q <= 19'(weight_q) * 19'(square_q);
+    product_i <= weighted(square_i, digits_i);
+    product_q <= weighted(square_q, digits_q);
   end
 
   // compare stage
   logic [8:0] labelled;
+  logic [1:0][7:0] member_next;
 
   assign sum = 20'(product_i) + 20'(product_q);
+
+  // member[v][b] is set when the candidate exists and its bit b equals v
   assign labelled = LABELS[{label_kind, label_cycle, variant_of(label_kind, label_window, label_cycle)}];
+  assign member_next[0] = {8{labelled[8]}} & ~labelled[7:0];
+  assign member_next[1] = {8{labelled[8]}} & labelled[7:0];
 
   always_ff @(posedge compare_clk) begin
     distance <= sum;
-    label <= labelled[7:0];
-    present <= labelled[8];
+    member <= member_next;
   end
 
 endmodule

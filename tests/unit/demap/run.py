@@ -1,7 +1,6 @@
 """Builds and runs the demap unit testbench with Verilator for each NUM_DU given."""
 
 import argparse
-import os
 import pathlib
 import re
 import subprocess
@@ -10,7 +9,24 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
 
+# Simulation stand-in for the kit's clock gating cell: a latch open while CLK is low,
+# ANDed with CLK. It is written into the build folder, never into rtl/.
+ICG_MODEL = """module ICGx2_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule
+"""
+
 SOURCES = [
+    "rtl/t2_demap_pkg.sv",
     "rtl/demap_tables_pkg.sv",
     "rtl/demap_slot_pkg.sv",
     "rtl/distance_unit.sv",
@@ -22,6 +38,7 @@ SOURCES = [
 
 
 def run(units, args):
+    pathlib.Path(args.build).mkdir(parents=True, exist_ok=True)
     work = pathlib.Path(args.build) / f"unit_{units}"
     work.mkdir(parents=True, exist_ok=True)
     subprocess.run([sys.executable, str(HERE / "gen_vectors.py"), str(work), "--units", str(units),
@@ -32,9 +49,12 @@ def run(units, args):
         number, name, cycles = line.split()
         segments[int(number)] = (name, int(cycles))
 
-    package = args.package or str(ROOT / "rtl/t2_demap_pkg.sv")
-    sources = [package] + [str(ROOT / path) for path in SOURCES] + [args.icg_model, str(HERE / "demap_tb.sv")]
-    subprocess.run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    icg_model = args.icg_model
+    if icg_model is None:
+        icg_model = str(pathlib.Path(args.build) / "ICGx2_ASAP7_75t_SL.sv")
+        pathlib.Path(icg_model).write_text(ICG_MODEL)
+    sources = [str(ROOT / path) for path in SOURCES] + [icg_model, str(HERE / "demap_tb.sv")]
+    subprocess.run(["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                     "--top-module", "demap_tb", f"-GNUM_DU={units}", "-Mdir", str(work / "obj"),
                     "-o", "demap_tb"] + sources, check=True, stdout=subprocess.DEVNULL)
     result = subprocess.run([str(work / "obj" / "demap_tb"), f"+records={records}", f"+verilator+seed+{args.seed}"],
@@ -63,10 +83,12 @@ def main():
     parser.add_argument("--units", type=int, nargs="+", default=[27, 21])
     parser.add_argument("--points", type=int, default=20000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--build", default=str(ROOT / "build/demap"))
-    parser.add_argument("--package", help="replacement for rtl/t2_demap_pkg.sv")
-    parser.add_argument("--icg-model", default=os.environ.get("ICG_MODEL", str(ROOT / "build/demap/ICGx2_ASAP7_75t_SL.sv")))
+    parser.add_argument("--icg-model", help="clock gating cell model, written into the build folder if not given")
     args = parser.parse_args()
+    if args.points > 60000:
+        parser.error("the testbench holds at most 65,536 points")
     results = [run(units, args) for units in args.units]
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
     return 0 if all(results) else 1
