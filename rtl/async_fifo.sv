@@ -13,6 +13,8 @@ module async_fifo #(
   output logic             wready,
   input  logic [WIDTH-1:0] wdata,
 
+  input  logic             scan_en,
+
   input  logic             rclk,
   input  logic             rreset,
   output logic             rvalid,
@@ -62,10 +64,23 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wclk) begin
-    if (push) begin
-      mem[wbin[DEPTH_LOG2-1:0]] <= wdata;
+  // storage slots, one clock gate each
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic slot_clk;
+    logic [WIDTH-1:0] slot_data;
+
+    clock_gate u_slot_gate (
+      .clk         (wclk),
+      .enable      (push && wbin[DEPTH_LOG2-1:0] == DEPTH_LOG2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= wdata;
     end
+
+    assign mem[slot] = slot_data;
   end
 
   sync_2ff #(.WIDTH(PTR_W)) u_rgray_sync (
@@ -95,9 +110,22 @@ module async_fifo #(
     end
   end
 
+  // The read select is an AND-OR over the decoded pointer, which synthesis
+  // maps to far fewer cells than an indexed read.
+  logic [WIDTH-1:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (rbin[DEPTH_LOG2-1:0] == DEPTH_LOG2'(slot)) begin
+        head = head | mem[slot];
+      end
+    end
+  end
+
   always_ff @(posedge rclk) begin
     if (pop) begin
-      rdata_q <= mem[rbin[DEPTH_LOG2-1:0]];
+      rdata_q <= head;
     end
   end
 

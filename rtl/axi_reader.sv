@@ -11,6 +11,7 @@ module axi_reader
   input  logic         aresetn,
   input  logic         reset,
   input  logic         core_reset,
+  input  logic         scan_en,
 
   input  logic         req_valid,
   output logic         req_ready,
@@ -126,7 +127,17 @@ module axi_reader
     end
   end
 
-  assign head_lanes = lanes[lanes_read_ptr];
+  // The select is an AND-OR over the decoded pointer, which synthesis maps
+  // to fewer cells than an indexed read.
+  always_comb begin
+    head_lanes = '0;
+    for (int slot = 0; slot < MAX_OUTSTANDING; slot++) begin
+      if (lanes_read_ptr == 3'(slot)) begin
+        head_lanes = head_lanes | lanes[slot];
+      end
+    end
+  end
+
   assign outstanding_next = outstanding + 4'(ar_load) - 4'(take && head.last);
 
   always_ff @(posedge aclk) begin
@@ -153,10 +164,22 @@ module axi_reader
   assign take = (buffer_count != 2'd0) && (drop || beat_ready);
   assign buffer_count_next = buffer_count + 2'(accept) - 2'(take);
 
-  always_ff @(posedge aclk) begin
-    if (rready_q) begin
-      buffer[buffer_write_ptr] <= '{data: m_axi_rdata, resp: m_axi_rresp, last: m_axi_rlast};
+  for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
+    logic slot_clk;
+    rbeat_t slot_beat;
+
+    clock_gate u_slot_gate (
+      .clk         (aclk),
+      .enable      (rready_q && buffer_write_ptr == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_beat <= '{data: m_axi_rdata, resp: m_axi_rresp, last: m_axi_rlast};
     end
+
+    assign buffer[slot] = slot_beat;
   end
 
   always_ff @(posedge aclk) begin

@@ -24,7 +24,6 @@ module cell_perm
   localparam int STEPS = 5;
   localparam int BACK_DEPTH = 16;
   localparam int STATE_W = 14;
-  localparam int SUM_W = CELL_ADDR_W + 1;
   localparam int MIN_DEGREE = 11;
   localparam int NUM_DEGREES = 5;
 
@@ -49,7 +48,7 @@ module cell_perm
   logic first_group;
   logic group_msb;
   logic cand_valid;
-  logic sum_valid;
+  logic checked_valid;
   logic pack_valid;
   logic [2:0] pack_count;
   logic [CELL_ADDR_W-1:0] remaining;
@@ -58,16 +57,26 @@ module cell_perm
   logic [3:0] back_write;
 
   // data
-  logic [CELL_ADDR_W-1:0] block_cells;
-  logic [CELL_ADDR_W-1:0] block_shift;
-  logic [NUM_DEGREES-1:0] degree_sel;
   logic [STATE_W-1:0] prbs_state;
   logic [STEPS-1:0][CELL_ADDR_W-1:0] cand;
-  logic [STEPS-1:0] sum_in_range;
-  logic [STEPS-1:0][SUM_W-1:0] sum;
+  logic [STEPS-1:0] checked_in_range;
+  logic [STEPS-1:0] checked_wraps;
+  logic [STEPS-1:0][CELL_ADDR_W-1:0] checked;
   logic [STEPS-1:0][CELL_ADDR_W-1:0] pack_addr;
-  logic [BACK_DEPTH-1:0][CELL_ADDR_W-1:0] backing;
+  logic [3:0][3:0][CELL_ADDR_W-1:0] backing;
   logic [3:0][CELL_ADDR_W-1:0] window;
+
+  logic [CELL_ADDR_W-1:0] wrap_from;
+
+  // The command controller holds cells, shift and degree from start until
+  // the fill is done, so they are used straight from the ports.
+  logic [NUM_DEGREES-1:0] degree_sel;
+
+  always_comb begin
+    for (int d = 0; d < NUM_DEGREES; d++) begin
+      degree_sel[d] = degree == 4'(MIN_DEGREE + d);
+    end
+  end
 
   logic gated_clk;
 
@@ -125,18 +134,20 @@ module cell_perm
     end
   end
 
-  // range check and shift
+  // range check
+  // A value at or above cells - shift wraps. It then gets cells - shift
+  // subtracted instead of shift added, so one adder a step does the modulo.
   logic [STEPS-1:0] cand_in_range;
-  logic [STEPS-1:0][SUM_W-1:0] cand_sum;
+  logic [STEPS-1:0] cand_wraps;
 
   always_comb begin
     for (int k = 0; k < STEPS; k++) begin
-      cand_in_range[k] = cand[k] < block_cells;
-      cand_sum[k] = {1'b0, cand[k]} + {1'b0, block_shift};
+      cand_in_range[k] = cand[k] < cells;
+      cand_wraps[k] = cand[k] >= wrap_from;
     end
   end
 
-  // modulo and packing
+  // shift and packing
   logic [STEPS-1:0][CELL_ADDR_W-1:0] wrapped;
   logic [STEPS-1:0][2:0] rank;
   logic [STEPS-1:0][CELL_ADDR_W-1:0] packed_addr;
@@ -145,21 +156,19 @@ module cell_perm
 
   always_comb begin
     for (int k = 0; k < STEPS; k++) begin
-      logic [SUM_W:0] difference;
-      difference = {1'b0, sum[k]} - {2'b0, block_cells};
-      wrapped[k] = difference[SUM_W] ? sum[k][CELL_ADDR_W-1:0] : difference[CELL_ADDR_W-1:0];
+      wrapped[k] = checked[k] + (checked_wraps[k] ? ~wrap_from : shift) + CELL_ADDR_W'(checked_wraps[k]);
     end
 
     in_range_count = '0;
     for (int k = 0; k < STEPS; k++) begin
       rank[k] = in_range_count;
-      in_range_count = in_range_count + 3'(sum_in_range[k]);
+      in_range_count = in_range_count + 3'(checked_in_range[k]);
     end
 
     packed_addr = '0;
     for (int m = 0; m < STEPS; m++) begin
       for (int k = m; k < STEPS; k++) begin
-        if (sum_in_range[k] && rank[k] == 3'(m)) begin
+        if (checked_in_range[k] && rank[k] == 3'(m)) begin
           packed_addr[m] = packed_addr[m] | wrapped[k];
         end
       end
@@ -179,34 +188,56 @@ module cell_perm
   logic [7:0][CELL_ADDR_W-1:0] stream;
   logic [3:0][CELL_ADDR_W-1:0] window_next;
   logic [4:0][2:0] avail_after;
-  logic [4:0][2:0] moved_after;
+  logic [4:0][4:0] back_count_after;
+  logic [4:0][3:0] back_read_after;
   logic [2:0] avail_next;
-  logic [2:0] moved;
   logic [4:0] back_count_next;
+  logic [3:0] back_read_next;
+
+  // The backing queue is four columns of four rows, so each column needs
+  // one row read and the four columns are rotated into order. Wide selects
+  // in this unit are written as an AND-OR over decoded indices, because
+  // synthesis maps that to far fewer cells than an indexed read.
+  logic [3:0][CELL_ADDR_W-1:0] column_head;
 
   always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      logic [1:0] row;
+      row = back_read[3:2] + 2'(2'(column) < back_read[1:0]);
+      column_head[column] = '0;
+      for (int r = 0; r < 4; r++) begin
+        if (row == 2'(r)) begin
+          column_head[column] = column_head[column] | backing[r][column];
+        end
+      end
+    end
     for (int j = 0; j < 4; j++) begin
-      back_head[j] = backing[back_read + 4'(j)];
+      back_head[j] = '0;
+      for (int turn = 0; turn < 4; turn++) begin
+        if (back_read[1:0] == 2'(turn)) begin
+          back_head[j] = back_head[j] | column_head[(turn + j) % 4];
+        end
+      end
     end
 
     for (int j = 0; j < 8; j++) begin
       stream[j] = '0;
-      if (j < 4 && 3'(j) < avail) begin
-        stream[j] = window[j];
-      end else begin
-        for (int m = 0; m < 4; m++) begin
-          if ({1'b0, avail} + 4'(m) == 4'(j)) begin
-            stream[j] = back_head[m];
+      for (int kept = 0; kept <= 4; kept++) begin
+        if (avail == 3'(kept)) begin
+          if (j < kept) begin
+            stream[j] = stream[j] | window[j % 4];
+          end else if (j - kept < 4) begin
+            stream[j] = stream[j] | back_head[(j - kept) % 4];
           end
         end
       end
     end
 
     for (int i = 0; i < 4; i++) begin
-      window_next[i] = stream[i];
-      for (int t = 1; t <= 4; t++) begin
+      window_next[i] = '0;
+      for (int t = 0; t <= 4; t++) begin
         if (take == 3'(t)) begin
-          window_next[i] = stream[i+t];
+          window_next[i] = window_next[i] | stream[i+t];
         end
       end
     end
@@ -214,21 +245,24 @@ module cell_perm
     for (int t = 0; t <= 4; t++) begin
       logic [2:0] kept;
       logic [2:0] wanted;
+      logic [2:0] moved;
       kept = avail - 3'(t);
       wanted = 3'd4 - kept;
-      moved_after[t] = ({2'b0, wanted} > back_count) ? back_count[2:0] : wanted;
-      avail_after[t] = kept + moved_after[t];
+      moved = ({2'b0, wanted} > back_count) ? back_count[2:0] : wanted;
+      avail_after[t] = kept + moved;
+      back_count_after[t] = back_count - {2'b0, moved} + (accept ? {2'b0, pack_count} : 5'd0);
+      back_read_after[t] = back_read + {1'b0, moved};
     end
     avail_next = avail_after[0];
-    moved = moved_after[0];
+    back_count_next = back_count_after[0];
+    back_read_next = back_read_after[0];
     for (int t = 1; t <= 4; t++) begin
       if (take == 3'(t)) begin
         avail_next = avail_after[t];
-        moved = moved_after[t];
+        back_count_next = back_count_after[t];
+        back_read_next = back_read_after[t];
       end
     end
-
-    back_count_next = back_count - {2'b0, moved} + (accept ? {2'b0, pack_count} : 5'd0);
   end
 
   // control registers
@@ -236,7 +270,7 @@ module cell_perm
     if (reset || abort) begin
       active <= 1'b0;
       cand_valid <= 1'b0;
-      sum_valid <= 1'b0;
+      checked_valid <= 1'b0;
       pack_valid <= 1'b0;
       pack_count <= '0;
       remaining <= '0;
@@ -249,7 +283,7 @@ module cell_perm
     end else if (start) begin
       active <= 1'b1;
       cand_valid <= 1'b0;
-      sum_valid <= 1'b0;
+      checked_valid <= 1'b0;
       pack_valid <= 1'b0;
       pack_count <= '0;
       remaining <= cells;
@@ -263,9 +297,9 @@ module cell_perm
       assert (take <= avail);
       if (advance) begin
         cand_valid <= producing;
-        sum_valid <= cand_valid;
-        pack_valid <= sum_valid;
-        if (sum_valid) begin
+        checked_valid <= cand_valid;
+        pack_valid <= checked_valid;
+        if (checked_valid) begin
           pack_count <= packed_count;
           remaining <= remaining - CELL_ADDR_W'(packed_count);
         end else begin
@@ -278,48 +312,103 @@ module cell_perm
       end
 
       back_count <= back_count_next;
-      back_read <= back_read + {1'b0, moved};
+      back_read <= back_read_next;
       if (accept) begin
         back_write <= back_write + {1'b0, pack_count};
       end
       avail <= avail_next;
 
-      if (!producing && !cand_valid && !sum_valid && !pack_valid && back_count_next == '0 && avail_next == '0) begin
+      if (!producing && !cand_valid && !checked_valid && !pack_valid && back_count_next == '0 && avail_next == '0) begin
         active <= 1'b0;
       end
     end
   end
 
   // data registers
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    wrap_from <= cells - shift;
+  end
+
+  // pipeline registers, each stage under the clock gate of its advance
+  logic step_clk;
+  logic advance_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start || (advance && producing)),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_advance_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (advance_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    prbs_state <= start ? STATE_W'(1) : state_after;
+    cand <= step_value;
+  end
+
+  always_ff @(posedge advance_clk) begin
+    checked <= cand;
+    checked_in_range <= cand_in_range & {STEPS{cand_valid}};
+    checked_wraps <= cand_wraps;
+    pack_addr <= packed_addr;
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (start) begin
-      block_cells <= cells;
-      block_shift <= shift;
-      prbs_state <= STATE_W'(1);
-      for (int d = 0; d < NUM_DEGREES; d++) begin
-        degree_sel[d] <= degree == 4'(MIN_DEGREE + d);
-      end
-    end else if (active) begin
-      if (advance) begin
-        if (producing) begin
-          prbs_state <= state_after;
-          cand <= step_value;
-        end
-        sum <= cand_sum;
-        sum_in_range <= cand_in_range & {STEPS{cand_valid}};
-        pack_addr <= packed_addr;
-      end
-      if (accept) begin
-        for (int slot = 0; slot < BACK_DEPTH; slot++) begin
-          logic [3:0] offset;
-          offset = 4'(slot) - back_write;
-          if (offset < {1'b0, pack_count}) begin
-            backing[slot] <= pack_addr[offset];
-          end
+    window <= window_next;
+  end
+
+  // backing queue slots
+  // Entries 0 to 3 of a pack are rotated once onto the columns. Entry 4
+  // lands in the column of entry 0, one row further.
+  logic [3:0][CELL_ADDR_W-1:0] pack_rotated;
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      pack_rotated[column] = '0;
+      for (int turn = 0; turn < 4; turn++) begin
+        if (back_write[1:0] == 2'(turn)) begin
+          pack_rotated[column] = pack_rotated[column] | pack_addr[(column + 4 - turn) % 4];
         end
       end
-      window <= window_next;
     end
+  end
+
+  for (genvar slot = 0; slot < BACK_DEPTH; slot++) begin : g_slot
+    logic [3:0] offset;
+    logic slot_write;
+    logic slot_clk;
+    logic [CELL_ADDR_W-1:0] slot_addr;
+
+    assign offset = 4'(slot) - back_write;
+    assign slot_write = accept && offset < {1'b0, pack_count};
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_addr <= (offset == 4'd4) ? pack_addr[4] : pack_rotated[slot % 4];
+    end
+
+    assign backing[slot / 4][slot % 4] = slot_addr;
   end
 
   assign addr = window;

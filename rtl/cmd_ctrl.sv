@@ -47,10 +47,9 @@ module cmd_ctrl
     logic [CELL_ADDR_W-1:0] shift;
     logic [1:0]             constellation;
     logic                   rotated;
+    logic                   fec;
     logic [7:0]             scale;
     logic [29:0]            base;
-    logic [CELL_ADDR_W-1:0] cells;
-    logic [3:0]             degree;
   } entry_t;
 
   typedef enum logic [2:0] {
@@ -81,14 +80,14 @@ module cmd_ctrl
   logic [7:0]             table_scale [NUM_CHANNELS];
   logic [29:0]            table_base [NUM_CHANNELS];
   logic [31:0]            table_configured;
-  logic [1:0]             copy_const;
-  logic                   copy_fec;
+  entry_t                 copy;
 
   // block queue
   entry_t                 queue [QUEUE_DEPTH];
   logic [1:0]             queue_head;
   logic [2:0]             queue_count;
   logic                   queue_pop;
+  entry_t                 head;
   logic                   head_valid;
   logic                   head_filling;
   logic                   head_aborted;
@@ -105,6 +104,7 @@ module cmd_ctrl
   logic [1:0]             gen_index;
   logic                   gen_has_block;
   logic                   gen_advance;
+  entry_t                 gen_block;
   logic [29:0]            gen_base;
   logic [23:0]            gen_offset;
   logic [CELL_ADDR_W-1:0] gen_cells;
@@ -118,8 +118,6 @@ module cmd_ctrl
   logic [12:0]            gen_left;
   logic [4:0]             gen_sent;
   logic                   gen_first;
-  logic [1:0]             gen_first_lane;
-  logic [1:0]             gen_last_lane;
   logic [4:0]             boundary_room;
   logic [4:0]             left_room;
   logic [4:0]             prefetch_room;
@@ -136,11 +134,12 @@ module cmd_ctrl
   // registered outputs
   logic                   fill_start_q;
   logic                   fill_abort_q;
-  logic [CELL_ADDR_W-1:0] fill_cells_q;
+  logic [1:0]             fill_const_q;
+  logic                   fill_fec_q;
   logic [CELL_ADDR_W-1:0] fill_shift_q;
-  logic [3:0]             fill_degree_q;
   logic                   drain_start_q;
-  logic [CELL_ADDR_W-1:0] drain_cells_q;
+  logic                   drain_fec_q;
+  logic                   drain_empty_q;
   logic                   drain_erase_q;
   block_ctx_t             drain_ctx_q;
 
@@ -246,31 +245,64 @@ module cmd_ctrl
   end
 
   // descriptor copy into the queue
-  assign copy_const = table_const[word_channel];
-  assign copy_fec = table_fec[word_channel];
-
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_head + queue_count[1:0]] <= '{
-        fetch:         table_configured[word_channel],
-        channel:       word_channel,
-        frame:         word[56:49],
-        offset:        word[48:25],
-        shift:         word[24:10],
-        constellation: copy_const,
-        rotated:       table_rotated[word_channel],
-        scale:         table_scale[word_channel],
-        base:          table_base[word_channel],
-        cells:         block_cells(copy_const, copy_fec),
-        degree:        block_degree(copy_const, copy_fec)
-      };
+  // Wide selects in this unit are written as an AND-OR over a decoded
+  // index, because synthesis maps that to far fewer cells than an indexed
+  // read.
+  always_comb begin
+    copy = '{
+      fetch:         table_configured[word_channel],
+      channel:       word_channel,
+      frame:         word[56:49],
+      offset:        word[48:25],
+      shift:         word[24:10],
+      default:       '0
+    };
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      if (word_channel == 5'(channel)) begin
+        copy.constellation = copy.constellation | table_const[channel];
+        copy.rotated = copy.rotated | table_rotated[channel];
+        copy.fec = copy.fec | table_fec[channel];
+        copy.scale = copy.scale | table_scale[channel];
+        copy.base = copy.base | table_base[channel];
+      end
     end
   end
 
+  // queue entries, one clock gate an entry
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
+    logic slot_write;
+    logic slot_clk;
+    entry_t slot_entry;
+
+    assign slot_write = queue_push && (queue_head + queue_count[1:0] == 2'(slot));
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_entry <= copy;
+    end
+
+    assign queue[slot] = slot_entry;
+  end
+
   // head block sequencing
+  always_comb begin
+    head = '0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (queue_head == 2'(slot)) begin
+        head = head | queue[slot];
+      end
+    end
+  end
+
   assign head_valid = (queue_count != 3'd0);
-  assign start_fill = head_valid && !head_filling && queue[queue_head].fetch && !drain_busy && !fabric_reset;
-  assign start_empty = head_valid && !head_filling && !queue[queue_head].fetch && !drain_busy;
+  assign start_fill = head_valid && !head_filling && head.fetch && !drain_busy && !fabric_reset;
+  assign start_empty = head_valid && !head_filling && !head.fetch && !drain_busy;
   assign finish_fill = head_filling && fill_done;
   assign abort_now = head_filling && !fill_done && fabric_reset && !head_aborted;
   assign queue_pop = start_empty || finish_fill;
@@ -315,36 +347,54 @@ module cmd_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_fill) begin
-      fill_cells_q <= queue[queue_head].cells;
-      fill_shift_q <= queue[queue_head].shift;
-      fill_degree_q <= queue[queue_head].degree;
-    end
+  // fill and drain settings, gated by their start
+  logic fill_clk;
+  logic drain_clk;
+
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (start_fill),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_const_q <= head.constellation;
+    fill_fec_q <= head.fec;
+    fill_shift_q <= head.shift;
   end
 
   // An unconfigured channel drains one beat of zero QPSK LLRs.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drain_clk) begin
     if (start_empty) begin
-      drain_cells_q <= 15'd4;
+      drain_empty_q <= 1'b1;
+      drain_fec_q <= 1'b0;
       drain_erase_q <= 1'b1;
       drain_ctx_q <= '{
         constellation: CONST_QPSK,
         rotated:       1'b0,
         scale:         8'd0,
-        channel:       queue[queue_head].channel,
-        frame:         queue[queue_head].frame,
+        channel:       head.channel,
+        frame:         head.frame,
         error:         1'b1
       };
-    end else if (finish_fill) begin
-      drain_cells_q <= queue[queue_head].cells;
+    end else begin
+      drain_empty_q <= 1'b0;
+      drain_fec_q <= head.fec;
       drain_erase_q <= head_aborted;
       drain_ctx_q <= '{
-        constellation: queue[queue_head].constellation,
-        rotated:       queue[queue_head].rotated,
-        scale:         queue[queue_head].scale,
-        channel:       queue[queue_head].channel,
-        frame:         queue[queue_head].frame,
+        constellation: head.constellation,
+        rotated:       head.rotated,
+        scale:         head.scale,
+        channel:       head.channel,
+        frame:         head.frame,
         error:         fill_error || head_aborted
       };
     end
@@ -353,10 +403,24 @@ module cmd_ctrl
   // burst generator
   // The start address is added in two halves and each burst is planned one
   // cycle before it is issued, so no carry chain is longer than 16 bits.
+  // A pop moves the head and the generator's position together, so the
+  // generator's queue entry stays put while it works on a block. Its base
+  // and offset are therefore copied in every cycle without an enable, and
+  // the other fields are read straight from the entry.
   assign gen_index = queue_head + gen_pos[1:0];
   assign gen_has_block = (gen_pos < queue_count);
   assign restart = fabric_reset && !fabric_reset_q;
 
+  always_comb begin
+    gen_block = '0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (gen_index == 2'(slot)) begin
+        gen_block = gen_block | queue[slot];
+      end
+    end
+  end
+
+  assign gen_cells = block_cells(gen_block.constellation, gen_block.fec);
   assign low_sum = 16'(gen_base[14:0]) + 16'(gen_offset[14:0]);
   assign high_sum = gen_base[29:15] + 15'(gen_offset[23:15]) + 15'(gen_carry);
   assign size_sum = gen_cells + 15'(gen_low[1:0]) + 15'd3;
@@ -379,7 +443,7 @@ module cmd_ctrl
 
   always_comb begin
     gen_advance = 1'b0;
-    if (gen_state == GEN_IDLE && gen_has_block && !queue[gen_index].fetch) begin
+    if (gen_state == GEN_IDLE && gen_has_block && !gen_block.fetch) begin
       gen_advance = 1'b1;
     end
     if (req_load && plan_last) begin
@@ -398,6 +462,8 @@ module cmd_ctrl
 
   always_ff @(posedge clk) begin
     fabric_reset_q <= fabric_reset;
+    gen_base <= gen_block.base;
+    gen_offset <= gen_block.offset;
   end
 
   always_ff @(posedge clk) begin
@@ -413,7 +479,7 @@ module cmd_ctrl
       gen_pos <= gen_pos_step;
       case (gen_state)
         GEN_IDLE: begin
-          if (gen_has_block && queue[gen_index].fetch && !fabric_reset) begin
+          if (gen_has_block && gen_block.fetch && !fabric_reset) begin
             gen_state <= GEN_LOW;
           end
         end
@@ -437,48 +503,66 @@ module cmd_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    case (gen_state)
-      GEN_IDLE: begin
-        gen_base <= queue[gen_index].base;
-        gen_offset <= queue[gen_index].offset;
-        gen_cells <= queue[gen_index].cells;
+  // generator registers, one clock gate a step
+  // The lanes of the block's first and last cell stay readable from gen_low
+  // and size_sum until the block's last burst has been issued.
+  logic low_clk;
+  logic walk_clk;
+  logic plan_clk;
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (gen_state == GEN_LOW),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (gen_state == GEN_HIGH || req_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (gen_state == GEN_PLAN),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    gen_low <= low_sum[14:0];
+    gen_carry <= low_sum[15];
+  end
+
+  always_ff @(posedge walk_clk) begin
+    if (gen_state == GEN_HIGH) begin
+      gen_beat <= {high_sum, gen_low[14:2]};
+      gen_left <= size_sum[14:2];
+      gen_first <= 1'b1;
+      gen_sent <= '0;
+    end else begin
+      if (plan_cross) begin
+        gen_beat <= {gen_beat_up, 4'd0};
+      end else begin
+        gen_beat[3:0] <= gen_beat[3:0] + plan_beats[3:0];
       end
-      GEN_LOW: begin
-        gen_low <= low_sum[14:0];
-        gen_carry <= low_sum[15];
+      gen_left <= gen_left - 13'(plan_beats);
+      gen_first <= 1'b0;
+      if (6'(gen_sent) + 6'(plan_beats) > 6'(PREFETCH_BEATS)) begin
+        gen_sent <= 5'(PREFETCH_BEATS);
+      end else begin
+        gen_sent <= gen_sent + plan_beats;
       end
-      GEN_HIGH: begin
-        gen_beat <= {high_sum, gen_low[14:2]};
-        gen_first_lane <= gen_low[1:0];
-        gen_last_lane <= size_sum[1:0];
-        gen_left <= size_sum[14:2];
-        gen_first <= 1'b1;
-        gen_sent <= '0;
-      end
-      GEN_PLAN: begin
-        plan_beats <= burst_beats;
-        plan_last <= (gen_left == 13'(burst_beats));
-        plan_cross <= (burst_beats == boundary_room);
-        gen_beat_up <= gen_beat[27:4] + 24'd1;
-      end
-      default: begin
-        if (req_load) begin
-          if (plan_cross) begin
-            gen_beat <= {gen_beat_up, 4'd0};
-          end else begin
-            gen_beat[3:0] <= gen_beat[3:0] + plan_beats[3:0];
-          end
-          gen_left <= gen_left - 13'(plan_beats);
-          gen_first <= 1'b0;
-          if (6'(gen_sent) + 6'(plan_beats) > 6'(PREFETCH_BEATS)) begin
-            gen_sent <= 5'(PREFETCH_BEATS);
-          end else begin
-            gen_sent <= gen_sent + plan_beats;
-          end
-        end
-      end
-    endcase
+    end
+  end
+
+  always_ff @(posedge plan_clk) begin
+    plan_beats <= burst_beats;
+    plan_last <= (gen_left == 13'(burst_beats));
+    plan_cross <= (burst_beats == boundary_room);
+    gen_beat_up <= gen_beat[27:4] + 24'd1;
   end
 
   // request register
@@ -492,17 +576,24 @@ module cmd_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_load) begin
-      req_q <= '{
-        first:      gen_first,
-        last:       plan_last,
-        first_lane: gen_first_lane,
-        last_lane:  gen_last_lane,
-        beats_m1:   4'(plan_beats - 5'd1),
-        beat_addr:  gen_beat
-      };
-    end
+  logic req_clk;
+
+  clock_gate u_req_gate (
+    .clk         (clk),
+    .enable      (req_load),
+    .test_enable (scan_en),
+    .gated_clk   (req_clk)
+  );
+
+  always_ff @(posedge req_clk) begin
+    req_q <= '{
+      first:      gen_first,
+      last:       plan_last,
+      first_lane: gen_low[1:0],
+      last_lane:  size_sum[1:0],
+      beats_m1:   4'(plan_beats - 5'd1),
+      beat_addr:  gen_beat
+    };
   end
 
   assign req_valid = req_valid_q;
@@ -510,11 +601,12 @@ module cmd_ctrl
 
   assign fill_start = fill_start_q;
   assign fill_abort = fill_abort_q;
-  assign fill_cells = fill_cells_q;
+  // Block sizes are decoded from registered constellation and FEC bits.
+  assign fill_cells = block_cells(fill_const_q, fill_fec_q);
   assign fill_shift = fill_shift_q;
-  assign fill_degree = fill_degree_q;
+  assign fill_degree = block_degree(fill_const_q, fill_fec_q);
   assign drain_start = drain_start_q;
-  assign drain_cells = drain_cells_q;
+  assign drain_cells = drain_empty_q ? 15'd4 : block_cells(drain_ctx_q.constellation, drain_fec_q);
   assign drain_erase = drain_erase_q;
   assign drain_ctx = drain_ctx_q;
 

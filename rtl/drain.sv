@@ -3,8 +3,9 @@
 // Each access reads one row of a bank pair, which is four consecutive cells,
 // into a two-group prefetch buffer. Cells leave one a cycle through a
 // register stage, and the parity of each word is checked as its cells leave.
-// A start that arrives while a block is still leaving waits in a one-entry
-// holding register.
+// A start that arrives while a block is still leaving waits until that block
+// is done. The command controller holds cells, erase and ctx until the next
+// start, so the waiting block's settings are taken from the ports.
 module drain
   import t2_demap_pkg::*;
 (
@@ -39,14 +40,13 @@ module drain
   logic data_flight;
   logic data_final;
   logic [1:0] group_count;
+  logic group_write;
+  logic group_read;
   logic [CELL_ADDR_W-1:0] emit_index;
   logic parity_failed;
   logic read_done_pulse;
 
   // data
-  logic [CELL_ADDR_W-1:0] waiting_cells;
-  logic waiting_erase;
-  block_ctx_t waiting_ctx;
   logic [CELL_ADDR_W-1:0] block_last;
   logic [ACCESS_W-1:0] access_last;
   logic block_erase;
@@ -55,26 +55,17 @@ module drain
   logic [1:0] data_pair;
   logic [1:0][1:0][38:0] group_word;
 
-  logic gated_clk;
-
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (start || waiting || busy),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
-
   // block begin
   logic begin_block;
   logic [CELL_ADDR_W-1:0] waiting_last;
 
   assign begin_block = waiting && !busy;
-  assign waiting_last = waiting_cells - CELL_ADDR_W'(1);
+  assign waiting_last = cells - CELL_ADDR_W'(1);
 
-  // read issue
-  logic issue;
+  // next read
+  logic launch;
 
-  assign issue = reading && 3'(group_count) + 3'(read_flight) + 3'(data_flight) < 3'd2;
+  assign launch = reading && 3'(group_count) + 3'(read_flight) + 3'(data_flight) < 3'd2;
 
   // emit
   logic load;
@@ -83,15 +74,27 @@ module drain
   logic word_bad;
   logic emit_last;
   logic pop;
-  logic write_slot;
 
   assign load = busy && (!out_valid || out_ready) && (block_erase || group_count != '0);
-  assign word = group_word[0][emit_index[1]];
+
+  // Wide selects in this unit are written as an AND-OR over decoded
+  // indices, because synthesis maps that to far fewer cells than an
+  // indexed read.
+  always_comb begin
+    word = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (group_read == 1'(slot) && emit_index[1] == 1'(half)) begin
+          word = word | group_word[slot][half];
+        end
+      end
+    end
+  end
+
   assign word_cell = emit_index[0] ? word[2*CELL_W-1:CELL_W] : word[CELL_W-1:0];
   assign word_bad = !block_erase && ^word;
   assign emit_last = emit_index == block_last;
   assign pop = load && !block_erase && (emit_index[1:0] == 2'd3 || emit_last);
-  assign write_slot = group_count[1] || (group_count[0] && !pop);
 
   // control registers
   always_ff @(posedge clk) begin
@@ -105,6 +108,8 @@ module drain
       data_flight <= 1'b0;
       data_final <= 1'b0;
       group_count <= '0;
+      group_write <= 1'b0;
+      group_read <= 1'b0;
       emit_index <= '0;
       parity_failed <= 1'b0;
       read_done_pulse <= 1'b0;
@@ -118,15 +123,18 @@ module drain
         waiting <= 1'b0;
       end
 
-      read_flight <= issue;
-      read_final <= issue && access == access_last;
+      read_flight <= launch;
+      read_final <= launch && access == access_last;
       data_flight <= read_flight;
       data_final <= read_final;
       group_count <= group_count + 2'(data_flight) - 2'(pop);
-      read_done_pulse <= (data_flight && data_final) || (begin_block && waiting_erase);
+      group_write <= group_write ^ data_flight;
+      group_read <= group_read ^ pop;
+      // An erased block reads no bank, so its read_done comes as it begins.
+      read_done_pulse <= (data_flight && data_final) || (begin_block && erase);
 
       bank_read <= '0;
-      if (issue) begin
+      if (launch) begin
         bank_read[2*access[1:0]] <= 1'b1;
         bank_read[2*access[1:0]+1] <= 1'b1;
         access <= access + ACCESS_W'(1);
@@ -137,7 +145,7 @@ module drain
 
       if (begin_block) begin
         busy <= 1'b1;
-        reading <= !waiting_erase;
+        reading <= !erase;
         access <= '0;
         emit_index <= '0;
         parity_failed <= 1'b0;
@@ -161,44 +169,90 @@ module drain
 
   assign read_done = read_done_pulse;
 
-  // data registers
-  always_ff @(posedge gated_clk) begin
-    if (start) begin
-      waiting_cells <= cells;
-      waiting_erase <= erase;
-      waiting_ctx <= ctx;
+  // block settings
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (begin_block),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_last <= waiting_last;
+    access_last <= waiting_last[CELL_ADDR_W-1:2];
+    block_erase <= erase;
+    block_ctx <= ctx;
+  end
+
+  // bank read address
+  logic launch_clk;
+
+  clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (launch),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    bank_row <= access[ACCESS_W-1:2];
+    read_pair <= access[1:0];
+  end
+
+  // The pair of a read stays in read_pair until the data is back.
+  always_ff @(posedge clk) begin
+    data_pair <= read_pair;
+  end
+
+  // prefetch buffer, two groups under their own clock gates
+  logic [1:0][38:0] pair_words;
+
+  always_comb begin
+    pair_words = '0;
+    for (int pair = 0; pair < NUM_BANKS / 2; pair++) begin
+      if (data_pair == 2'(pair)) begin
+        pair_words[0] = pair_words[0] | bank_rdata[2*pair];
+        pair_words[1] = pair_words[1] | bank_rdata[2*pair+1];
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_group
+    logic group_clk;
+    logic [1:0][38:0] slot_words;
+
+    clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (data_flight && group_write == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      slot_words <= pair_words;
     end
 
-    if (begin_block) begin
-      block_last <= waiting_last;
-      access_last <= waiting_last[CELL_ADDR_W-1:2];
-      block_erase <= waiting_erase;
-      block_ctx <= waiting_ctx;
-    end
+    assign group_word[slot] = slot_words;
+  end
 
-    if (issue) begin
-      bank_row <= access[ACCESS_W-1:2];
-      read_pair <= access[1:0];
-    end
-    if (read_flight) begin
-      data_pair <= read_pair;
-    end
+  // output register
+  logic out_clk;
 
-    if (pop) begin
-      group_word[0] <= group_word[1];
-    end
-    if (data_flight) begin
-      group_word[write_slot][0] <= bank_rdata[2*data_pair];
-      group_word[write_slot][1] <= bank_rdata[2*data_pair+1];
-    end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
 
-    if (load) begin
-      out_cell <= block_erase ? '0 : word_cell;
-      out_first <= emit_index == '0;
-      out_last <= emit_last;
-      out_ctx <= block_ctx;
-      out_ctx.error <= block_ctx.error || parity_failed || word_bad;
-    end
+  always_ff @(posedge out_clk) begin
+    out_cell <= block_erase ? '0 : word_cell;
+    out_first <= emit_index == '0;
+    out_last <= emit_last;
+    out_ctx <= block_ctx;
+    out_ctx.error <= block_ctx.error || parity_failed || word_bad;
   end
 
 endmodule

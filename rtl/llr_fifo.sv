@@ -105,13 +105,27 @@ module llr_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int macro = 0; macro < 2; macro++) begin
-      if (to_hold[macro]) begin
-        hold_addr[macro] <= write_ptr[8:1];
-        hold_data[macro] <= in_data;
-      end
+  // holding registers, one clock gate each
+  for (genvar macro = 0; macro < 2; macro++) begin : g_hold
+    logic hold_clk;
+
+    logic [7:0] held_addr;
+    logic [63:0] held_data;
+
+    clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (to_hold[macro]),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      held_addr <= write_ptr[8:1];
+      held_data <= in_data;
     end
+
+    assign hold_addr[macro] = held_addr;
+    assign hold_data[macro] = held_data;
   end
 
   sram_256x64 u_even (
@@ -166,11 +180,32 @@ module llr_fifo (
 
   always_ff @(posedge clk) begin
     inflight_macro <= read_ptr[0];
-    // The slot under the write pointer is always free when a read lands,
-    // so llr_ready stays off the spare write enables.
-    if (inflight) begin
-      spare[spare_write_ptr] <= landing;
+  end
+
+  // The slot under the write pointer is always free when a read lands,
+  // so llr_ready stays off the spare write enables.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_spare
+    logic spare_clk;
+
+    logic [63:0] spare_data;
+
+    clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (inflight && spare_write_ptr == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_data <= landing;
     end
+
+    assign spare[slot] = spare_data;
+  end
+
+  // llr_ready comes from the port, so the output register keeps its enable
+  // mux rather than putting the port on a clock gate's enable.
+  always_ff @(posedge clk) begin
     if (out_load && (spare_count != 2'd0 || inflight)) begin
       out_q <= (spare_count != 2'd0) ? spare[spare_read_ptr] : landing;
     end

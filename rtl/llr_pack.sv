@@ -20,36 +20,48 @@ module llr_pack
   output logic [63:0]      out_data
 );
 
-  logic [7:0][5:0]  held;
-  logic [2:0]       level;
+  // Every point carries an even number of LLRs, so beats are filled in
+  // pairs. At most three pairs wait for the next point.
+  logic [2:0][11:0] held;
+  logic [1:0]       level;
   logic             pending_first;
   logic             out_valid_q;
   logic [63:0]      out_q;
   logic             accept;
-  logic [15:0][5:0] merged;
-  logic [4:0]       total;
+  logic [3:0][11:0] in_pairs;
+  logic [2:0]       in_pair_count;
+  logic [6:0][11:0] merged;
+  logic [2:0]       total;
   logic             full;
   logic [15:0]      tag;
   logic             data_clk;
 
   assign in_ready = !out_valid_q || out_ready;
   assign accept = in_valid && in_ready;
+  assign in_pairs = in_llr;
+  assign in_pair_count = in_count[3:1];
 
-  // append the new LLRs behind the held ones
+  // append the new pairs behind the held ones
+  // The select is an AND-OR over the decoded level, which synthesis maps to
+  // fewer cells than a shifted index. The modulo only keeps each unrolled
+  // index in range.
   always_comb begin
-    for (int slot = 0; slot < 16; slot++) begin
-      if (slot < 32'(level)) begin
-        merged[slot] = (slot < 8) ? held[slot[2:0]] : 6'd0;
-      end else if (slot - 32'(level) < 8) begin
-        merged[slot] = in_llr[3'(slot - 32'(level))];
-      end else begin
-        merged[slot] = 6'd0;
+    for (int slot = 0; slot < 7; slot++) begin
+      merged[slot] = 12'd0;
+      for (int kept = 0; kept < 4; kept++) begin
+        if (level == 2'(kept)) begin
+          if (slot < kept) begin
+            merged[slot] = merged[slot] | held[slot % 3];
+          end else if (slot - kept < 4) begin
+            merged[slot] = merged[slot] | in_pairs[(slot - kept) % 4];
+          end
+        end
       end
     end
   end
 
-  assign total = 5'(level) + 5'(in_count);
-  assign full = (total >= 5'd8);
+  assign total = 3'(level) + in_pair_count;
+  assign full = total >= 3'd4;
   assign tag = {in_ctx.error, in_last, pending_first || in_first, in_ctx.frame, in_ctx.channel};
 
   always_ff @(posedge clk) begin
@@ -59,7 +71,7 @@ module llr_pack
       out_valid_q <= 1'b0;
     end else begin
       if (accept) begin
-        level <= full ? 3'(total - 5'd8) : 3'(total);
+        level <= 2'(full ? total - 3'd4 : total);
         pending_first <= !full && (pending_first || in_first);
       end
       if (accept && full) begin
@@ -79,10 +91,10 @@ module llr_pack
 
   always_ff @(posedge data_clk) begin
     if (full) begin
-      held <= merged[15:8];
-      out_q <= {tag, merged[7:0]};
+      held <= merged[6:4];
+      out_q <= {tag, merged[3:0]};
     end else begin
-      held <= merged[7:0];
+      held <= merged[2:0];
     end
   end
 

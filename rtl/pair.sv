@@ -32,18 +32,8 @@ module pair
   logic signed [6:0] held_i;
   logic [4:0] held_weight;
   logic held_first;
-  block_ctx_t held_ctx;
   logic signed [6:0] zero_q;
   logic [4:0] zero_weight;
-
-  logic gated_clk;
-
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (in_valid || tail_pending),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
 
   logic can_load;
   logic accept;
@@ -76,44 +66,69 @@ module pair
     end
   end
 
-  // data registers
-  always_ff @(posedge gated_clk) begin
-    if (accept) begin
-      held_i <= in_cell.i;
-      held_weight <= in_cell.weight;
-      held_first <= in_first;
-      held_ctx <= in_ctx;
-      if (in_first) begin
-        zero_q <= in_cell.q;
-        zero_weight <= in_cell.weight;
-      end
-    end
+  // held cell and cell 0
+  logic accept_clk;
+  logic zero_clk;
 
-    if (emit_tail) begin
+  clock_gate u_accept_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (accept_clk)
+  );
+
+  clock_gate u_zero_gate (
+    .clk         (clk),
+    .enable      (accept && in_first),
+    .test_enable (scan_en),
+    .gated_clk   (zero_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    held_i <= in_cell.i;
+    held_weight <= in_cell.weight;
+    held_first <= in_first;
+  end
+
+  always_ff @(posedge zero_clk) begin
+    zero_q <= in_cell.q;
+    zero_weight <= in_cell.weight;
+  end
+
+  // output register
+  // The context always comes from the newest cell taken. The tail point
+  // adds no cell, so out_ctx keeps the last cell's context.
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (accept || emit_tail),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    out_ctx <= in_ctx;
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (emit_tail || rotated) begin
       out_point.i <= held_i;
       out_point.weight_i <= held_weight;
-      out_point.q <= zero_q;
-      out_point.weight_q <= zero_weight;
       out_first <= held_first;
-      out_last <= 1'b1;
-      out_ctx <= held_ctx;
-    end else if (accept && !rotated) begin
+    end else begin
       out_point.i <= in_cell.i;
       out_point.weight_i <= in_cell.weight;
-      out_point.q <= in_cell.q;
-      out_point.weight_q <= in_cell.weight;
       out_first <= in_first;
-      out_last <= in_last;
-      out_ctx <= in_ctx;
-    end else if (accept && !in_first) begin
-      out_point.i <= held_i;
-      out_point.weight_i <= held_weight;
+    end
+    if (emit_tail) begin
+      out_point.q <= zero_q;
+      out_point.weight_q <= zero_weight;
+    end else begin
       out_point.q <= in_cell.q;
       out_point.weight_q <= in_cell.weight;
-      out_first <= held_first;
-      out_last <= 1'b0;
-      out_ctx <= in_ctx;
     end
+    out_last <= emit_tail || (!rotated && in_last);
   end
 
 endmodule

@@ -2,8 +2,10 @@
 //
 // Beats enter a two-entry buffer. The head beat is taken when the address
 // generator has an address for each of its masked cells and every bank has
-// room for its share. A taken beat is registered with its addresses, steered
-// to the eight banks and registered again as up to four pushes a bank.
+// room for its share. A taken beat's masked cells are registered once, in
+// arrival order with their addresses, together with each bank's count and
+// the position of its entries among them. Each bank's pushes are selected
+// from these four registered entries.
 module scatter
   import t2_demap_pkg::*;
 (
@@ -37,6 +39,8 @@ module scatter
   logic intake_open;
   logic [CELL_ADDR_W-1:0] intake_left;
   logic [1:0] buffer_count;
+  logic buffer_write;
+  logic buffer_read;
   logic steer_valid;
   logic [NUM_BANKS-1:0][2:0] steer_need;
   logic [NUM_BANKS-1:0][3:0] room_at_least;
@@ -44,12 +48,12 @@ module scatter
   logic done_pulse;
 
   // data
-  beat_t [1:0] buffer_beat;
+  cell_t [1:0][3:0] buffer_data;
+  logic [1:0][3:0] buffer_mask;
   logic [1:0][2:0] buffer_cells;
   logic [1:0][3:0] buffer_uses;
-  logic [3:0] steer_lane_valid;
   bank_entry_t [3:0] steer_entry;
-  logic [3:0][2:0] steer_bank;
+  logic [NUM_BANKS-1:0][2:0][3:0] steer_pick;
 
   logic gated_clk;
 
@@ -80,6 +84,7 @@ module scatter
   // take decision is only the bank match, the count and a threshold select.
   // The thresholds see the bank's pops one cycle late, which is safe.
   logic [2:0] head_cells;
+  logic [NUM_BANKS-1:0][3:0] head_member;
   logic [NUM_BANKS-1:0][2:0] head_need;
   logic [NUM_BANKS-1:0] bank_fits;
   logic fire;
@@ -90,9 +95,8 @@ module scatter
     for (int b = 0; b < NUM_BANKS; b++) begin
       head_need[b] = '0;
       for (int j = 0; j < 4; j++) begin
-        if (buffer_uses[0][j] && perm_addr[j][3:1] == 3'(b)) begin
-          head_need[b] = head_need[b] + 3'd1;
-        end
+        head_member[b][j] = buffer_uses[0][j] && perm_addr[j][3:1] == 3'(b);
+        head_need[b] = head_need[b] + 3'(head_member[b][j]);
       end
       bank_fits[b] = 1'b1;
       for (int k = 1; k <= 4; k++) begin
@@ -114,7 +118,7 @@ module scatter
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic signed [5:0] base;
       logic signed [5:0] after;
-      base = 6'(bank_space[b]) - 6'(bank_push_count[b]) - 6'(steer_need[b]);
+      base = 6'(bank_space[b]) - 6'(steer_need[b]);
       after = base - 6'(head_need[b]);
       for (int k = 1; k <= 4; k++) begin
         room_kept[b][k-1] = base >= 6'(k);
@@ -123,40 +127,62 @@ module scatter
     end
   end
 
-  // address of each masked lane of the head beat
-  logic [3:0][CELL_ADDR_W-1:0] lane_addr;
+  // head beat's cells in arrival order
+  // Arrival entry j is the j-th masked cell of the beat with address j.
+  cell_t [3:0] head_data;
+  bank_entry_t [3:0] arrival_entry;
+
+  assign head_data = buffer_data[buffer_read];
 
   always_comb begin
     logic [2:0] masked;
+    arrival_entry = '0;
     masked = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      lane_addr[lane] = perm_addr[masked[1:0]];
-      masked = masked + 3'(buffer_beat[0].mask[lane]);
+      for (int j = 0; j <= lane; j++) begin
+        if (buffer_mask[0][lane] && masked == 3'(j)) begin
+          arrival_entry[j].data = arrival_entry[j].data | head_data[lane];
+        end
+      end
+      masked = masked + 3'(buffer_mask[0][lane]);
+    end
+    for (int j = 0; j < 4; j++) begin
+      arrival_entry[j].row = perm_addr[j][CELL_ADDR_W-1:4];
+      arrival_entry[j].half = perm_addr[j][0];
     end
   end
 
-  // steering to the banks
-  logic [NUM_BANKS-1:0][3:0] lane_to_bank;
-  bank_entry_t [NUM_BANKS-1:0][3:0] steered;
+  // position of each bank's entries
+  // pick[b][m] marks the arrival entry that becomes push m of bank b. Push 3
+  // can only be entry 3, so it needs no pick.
+  logic [NUM_BANKS-1:0][2:0][3:0] head_pick;
 
   always_comb begin
-    steered = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      logic [3:0][2:0] slot;
       logic [2:0] earlier;
+      head_pick[b] = '0;
       earlier = '0;
-      for (int lane = 0; lane < 4; lane++) begin
-        lane_to_bank[b][lane] = steer_lane_valid[lane] && steer_bank[lane] == 3'(b);
-        slot[lane] = earlier;
-        earlier = earlier + 3'(lane_to_bank[b][lane]);
+      for (int j = 0; j < 4; j++) begin
+        for (int m = 0; m < 3; m++) begin
+          head_pick[b][m][j] = head_member[b][j] && earlier == 3'(m);
+        end
+        earlier = earlier + 3'(head_member[b][j]);
       end
-      for (int m = 0; m < 4; m++) begin
-        for (int lane = m; lane < 4; lane++) begin
-          if (lane_to_bank[b][lane] && slot[lane] == 3'(m)) begin
-            steered[b][m] = steered[b][m] | steer_entry[lane];
-          end
+    end
+  end
+
+  // bank pushes
+  assign bank_push_count = steer_need;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int m = 0; m < 3; m++) begin
+        bank_push_entry[b][m] = '0;
+        for (int j = m; j < 4; j++) begin
+          bank_push_entry[b][m] = bank_push_entry[b][m] | (steer_entry[j] & {ENTRY_W{steer_pick[b][m][j]}});
         end
       end
+      bank_push_entry[b][3] = steer_entry[3];
     end
   end
 
@@ -167,7 +193,7 @@ module scatter
   logic write_slot;
   logic [CELL_ADDR_W-1:0] intake_left_next;
 
-  assign pipeline_empty = buffer_count == '0 && !steer_valid && bank_push_count == '0;
+  assign pipeline_empty = buffer_count == '0 && !steer_valid;
   assign finishing = active && (closing || intake_left == '0) && pipeline_empty && &bank_idle;
   assign buffer_count_next = buffer_count + 2'(intake) - 2'(fire);
   assign write_slot = buffer_count[1] || (buffer_count[0] && !fire);
@@ -191,10 +217,11 @@ module scatter
       intake_open <= 1'b0;
       intake_left <= '0;
       buffer_count <= '0;
+      buffer_write <= 1'b0;
+      buffer_read <= 1'b0;
       steer_valid <= 1'b0;
       steer_need <= '0;
       room_at_least <= '0;
-      bank_push_count <= '0;
       error_seen <= 1'b0;
       done_pulse <= 1'b0;
     end else begin
@@ -203,7 +230,6 @@ module scatter
         steer_need[b] <= fire ? head_need[b] : 3'd0;
         room_at_least[b] <= fire ? room_taken[b] : room_kept[b];
       end
-      bank_push_count <= steer_need;
       done_pulse <= finishing;
 
       if (start) begin
@@ -212,11 +238,15 @@ module scatter
         intake_open <= cells != '0;
         intake_left <= cells;
         buffer_count <= '0;
+        buffer_write <= 1'b0;
+        buffer_read <= 1'b0;
         error_seen <= 1'b0;
       end else if (abort) begin
         closing <= 1'b1;
         intake_open <= 1'b0;
         buffer_count <= '0;
+        buffer_write <= 1'b0;
+        buffer_read <= 1'b0;
       end else if (finishing) begin
         active <= 1'b0;
         closing <= 1'b0;
@@ -224,6 +254,8 @@ module scatter
       end else begin
         intake_left <= intake_left_next;
         buffer_count <= buffer_count_next;
+        buffer_write <= buffer_write ^ intake;
+        buffer_read <= buffer_read ^ fire;
         intake_open <= active && !closing && intake_left_next != '0 && buffer_count_next != 2'd2;
         if (intake && beat_data.error) begin
           error_seen <= 1'b1;
@@ -235,30 +267,47 @@ module scatter
   assign done = done_pulse;
   assign error = error_seen;
 
-  // data registers
+  // beat buffer
+  // The lane flags shift towards the head, because the take decision
+  // depends on them. The cells stay in place under their own clock gates
+  // and are read through the read pointer.
   always_ff @(posedge gated_clk) begin
     if (fire) begin
-      buffer_beat[0] <= buffer_beat[1];
+      buffer_mask[0] <= buffer_mask[1];
       buffer_cells[0] <= buffer_cells[1];
       buffer_uses[0] <= buffer_uses[1];
     end
     if (intake) begin
-      buffer_beat[write_slot] <= beat_data;
+      buffer_mask[write_slot] <= beat_data.mask;
       buffer_cells[write_slot] <= intake_cells;
       buffer_uses[write_slot] <= intake_uses;
     end
+  end
 
-    if (fire) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        steer_lane_valid[lane] <= buffer_beat[0].mask[lane];
-        steer_bank[lane] <= lane_addr[lane][3:1];
-        steer_entry[lane] <= {lane_addr[lane][CELL_ADDR_W-1:4], lane_addr[lane][0], buffer_beat[0].cells[lane]};
-      end
+  for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
+    logic slot_clk;
+    cell_t [3:0] slot_data;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (intake && buffer_write == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= beat_data.cells;
     end
 
-    if (steer_valid) begin
-      bank_push_entry <= steered;
-    end
+    assign buffer_data[slot] = slot_data;
+  end
+
+  // steering registers
+  // They load in every active cycle. A bank only looks at them in the
+  // cycle after a take, through a nonzero push count.
+  always_ff @(posedge gated_clk) begin
+    steer_entry <= arrival_entry;
+    steer_pick <= head_pick;
   end
 
 endmodule

@@ -184,6 +184,7 @@ module t2_demap
   );
 
   async_fifo #(.WIDTH(BURST_W), .DEPTH_LOG2(2)) u_req_fifo (
+    .scan_en       (scan_en),
     .wclk          (clk),
     .wreset        (core_reset || fabric_reset_seen),
     .wvalid        (req_valid),
@@ -204,6 +205,7 @@ module t2_demap
   logic rbeat_error;
 
   axi_reader u_axi_reader (
+    .scan_en        (scan_en),
     .aclk           (aclk),
     .aresetn        (aresetn),
     .reset          (fabric_reset),
@@ -246,6 +248,7 @@ module t2_demap
   );
 
   async_fifo #(.WIDTH(BEAT_W), .DEPTH_LOG2(4)) u_beat_fifo (
+    .scan_en       (scan_en),
     .wclk          (aclk),
     .wreset        (fabric_reset || core_reset_seen),
     .wvalid        (wbeat_valid),

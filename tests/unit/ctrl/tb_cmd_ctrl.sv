@@ -32,6 +32,7 @@ module tb_cmd_ctrl;
     .clk            (clk),
     .reset          (reset),
     .fabric_reset   (fabric_reset),
+    .scan_en        (1'b0),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
     .cmd_data       (cmd_data),

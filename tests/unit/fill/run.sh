@@ -6,7 +6,6 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 HERE=$ROOT/tests/unit/fill
 BUILD=$ROOT/build/fill
-PKG=${PKG:-$ROOT/rtl/t2_demap_pkg.sv}
 SEED=${1:-1}
 mkdir -p "$BUILD"
 
@@ -32,7 +31,7 @@ module ICGx2_ASAP7_75t_SL (
 endmodule
 MODEL
 
-COMMON=("$HERE/lint.vlt" "$PKG" "$ROOT/rtl/clock_gate.sv" "$BUILD/ICGx2_ASAP7_75t_SL.sv" "$HERE/fakeram7_2048x39.sv")
+COMMON=("$HERE/lint.vlt" "$ROOT/rtl/t2_demap_pkg.sv" "$ROOT/rtl/clock_gate.sv" "$BUILD/ICGx2_ASAP7_75t_SL.sv" "$HERE/fakeram7_2048x39.sv")
 UNITS="cell_perm scatter bank_merge sram_2048x39 drain pair"
 
 for unit in $UNITS; do
@@ -50,7 +49,6 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-T
   --top-module tb_fill --Mdir "$BUILD/obj" -o tb_fill \
   "${COMMON[@]}" "${SOURCES[@]}" "$HERE/tb_fill.sv" > "$BUILD/build.log" 2>&1
 
-cd "$BUILD"
-./obj/tb_fill +seed="$SEED" +verilator+seed+"$SEED" +verilator+rand+reset+2 | tee "$BUILD/sim.log"
+"$BUILD/obj/tb_fill" +seed="$SEED" +perm_dump="$BUILD/perm_dump.txt" +verilator+seed+"$SEED" +verilator+rand+reset+2 | tee "$BUILD/sim.log"
 grep -q "^[0-9]* passed, 0 failed$" "$BUILD/sim.log"
 python3 "$HERE/check_perm.py" "$BUILD/perm_dump.txt"

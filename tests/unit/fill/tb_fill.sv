@@ -5,7 +5,9 @@
 // next fill as soon as the drain reports its last read. Beats of all blocks
 // stand in one stream, so the scatter must stop at each block's end. Every
 // drained cell is checked against c[L_r(k)] = d[k], every point against the
-// pairing rule, and every bank write for even parity.
+// pairing rule, and every bank write for even parity. The FIGURE lines give
+// the fill rate with a beat offered every cycle and at the beat FIFO's rate,
+// and the rate of a second address generator that runs alone.
 `timescale 1ns / 1ps
 
 module tb_fill;
@@ -205,7 +207,8 @@ module tb_fill;
   // test bookkeeping
   int errors = 0;
   int checks_passed = 0;
-  int perm_dump;
+  int perm_dump = 0;
+  string perm_dump_name;
 
   task automatic fail(input string message);
     errors++;
@@ -247,7 +250,7 @@ module tb_fill;
 
   // expected streams, block after block
   cell_t expect_cell[$];
-  logic [2:0] expect_cell_flags[$];
+  logic [1:0] expect_cell_flags[$];
   block_ctx_t expect_cell_ctx[$];
   point_t expect_point[$];
   logic [1:0] expect_point_flags[$];
@@ -340,8 +343,8 @@ module tb_fill;
       if (expect_cell.size() == 0) begin
         fail("drained cell beyond the expected stream");
       end else begin
-        if (cell_data !== expect_cell[0] || {cell_first, cell_last} !== expect_cell_flags[0][1:0]) begin
-          fail($sformatf("drained cell %h first %b last %b, expected %h flags %b", cell_data, cell_first, cell_last, expect_cell[0], expect_cell_flags[0][1:0]));
+        if (cell_data !== expect_cell[0] || {cell_first, cell_last} !== expect_cell_flags[0]) begin
+          fail($sformatf("drained cell %h first %b last %b, expected %h flags %b", cell_data, cell_first, cell_last, expect_cell[0], expect_cell_flags[0]));
         end else if (cell_ctx !== expect_cell_ctx[0]) begin
           fail($sformatf("drained cell ctx %h, expected %h", cell_ctx, expect_cell_ctx[0]));
         end else begin
@@ -512,7 +515,7 @@ module tb_fill;
       cell_context = ctx;
       cell_context.error = ctx.error || k >= fault_from;
       expect_cell.push_back(drained[k]);
-      expect_cell_flags.push_back({1'b0, k == 0, k == block.n - 1});
+      expect_cell_flags.push_back({k == 0, k == block.n - 1});
       expect_cell_ctx.push_back(cell_context);
     end
 
@@ -611,7 +614,7 @@ module tb_fill;
     probe_start = 1'b0;
     index = 0;
     while (index < n && cycle < start_cycle + n) begin
-      @(posedge clk);
+      step();
       for (int j = 0; j < int'(probe_avail); j++) begin
         if (index < n && int'(probe_addr[j]) != perm[index]) begin
           fail($sformatf("generator N %0d address %0d is %0d, expected %0d", n, index, probe_addr[j], perm[index]));
@@ -619,7 +622,6 @@ module tb_fill;
         index++;
       end
     end
-    #0.1;
     rate = real'(n) / real'(cycle - start_cycle);
     $display("FIGURE perm_addresses_per_cycle_%0d %0.3f", n, rate);
     if (index != n || rate < minimum) begin
@@ -643,7 +645,9 @@ module tb_fill;
       seed = 1;
     end
     void'($urandom(seed));
-    perm_dump = $fopen("perm_dump.txt", "w");
+    if ($value$plusargs("perm_dump=%s", perm_dump_name)) begin
+      perm_dump = $fopen(perm_dump_name, "w");
+    end
 
     // sizes and options
     begin
@@ -719,18 +723,22 @@ module tb_fill;
       fault_from = block.parity_fault ? (fault_address & ~1) : block.n;
       if (!block.erase) begin
         make_permutation(block.n, block.nd, block.shift, perm);
-        $fwrite(perm_dump, "%0d %0d", block.n, block.shift);
-        foreach (perm[k]) begin
-          $fwrite(perm_dump, " %0d", perm[k]);
+        if (perm_dump != 0) begin
+          $fwrite(perm_dump, "%0d %0d", block.n, block.shift);
+          foreach (perm[k]) begin
+            $fwrite(perm_dump, " %0d", perm[k]);
+          end
+          $fwrite(perm_dump, "\n");
         end
-        $fwrite(perm_dump, "\n");
       end
       block_contexts.push_back(ctx);
       fault_addresses.push_back(fault_address);
       add_block(block, ctx, fault_from, perm);
       block_beats_end.push_back(beat_stream.size());
     end
-    $fclose(perm_dump);
+    if (perm_dump != 0) begin
+      $fclose(perm_dump);
+    end
 
     repeat (5) step();
     reset = 1'b0;
@@ -790,7 +798,11 @@ module tb_fill;
         if (!block.abort_fill && beat_pointer != block_beats_end[b]) begin
           fail($sformatf("block %0d stopped at beat %0d, expected %0d", b, beat_pointer, block_beats_end[b]));
         end
-        $display("block %0d: N %0d shift %0d rotated %0d offer %0d: fill %0d cycles, %0.3f cells per cycle", b, block.n, block.shift, block.rotated, block.offer, fill_cycles, real'(block.n) / real'(fill_cycles));
+        if (block.abort_fill) begin
+          $display("block %0d: N %0d aborted after 400 cycles, done %0d cycles after its start", b, block.n, fill_cycles);
+        end else begin
+          $display("block %0d: N %0d shift %0d rotated %0d offer %0d: fill %0d cycles, %0.3f cells per cycle", b, block.n, block.shift, block.rotated, block.offer, fill_cycles, real'(block.n) / real'(fill_cycles));
+        end
         if (block.measure && block.n == 8100 && block.offer == 100) begin
           rate_8100 = real'(block.n) / real'(fill_cycles);
         end
