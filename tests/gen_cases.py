@@ -330,6 +330,11 @@ def long_blocks(seed):
     case.block(21, 60, 0, shift=32399, erase_rate=0.01, erase_pairs=8)
     case.block(22, 61, 1, shift=0, erase_rate=0.01)
     case.block(23, 62, 2, erase_rate=0.01, erase_pairs=8)
+
+    # The next block starts on the last lane of a beat, with its first beats already fetched.
+    # Its first take of one cell meets a backing queue of three addresses, and the generator
+    # then runs dry, because a third of the 14-bit values are skipped.
+    case.block(23, 63, 10803)
     return case
 
 
