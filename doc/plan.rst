@@ -112,6 +112,84 @@ Throughput
   distance units a 256-QAM point takes four cycles, which gives 0.222 cells a
   cycle (235 Mcells/s).
 
+Bank queue depth
+  A beat is taken only when every bank queue has room for its cells, so a
+  queue must hold at least four cells. Consecutive permutation addresses
+  share their low bits, so beats crowd one bank more often than random
+  addresses would: a 64K 256-QAM block has 91 to 201 beats with three or
+  more cells for one bank. ``python3 model/queue_depth.py`` simulates eight
+  queues, each serving one cell every two cycles, and gives the sustained
+  fill rate and the resulting 256-QAM throughput (fill, then drain at three
+  cycles a point, 200 cycles of overhead a block).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - depth
+       - fill rate, beats every cycle
+       - fill rate, beats at the fabric rate
+       - 256-QAM cells per 1,000 cycles
+     * - 2
+       - stalls
+       - stalls
+       - none
+     * - 4
+       - 2.76
+       - 2.76
+       - 295
+     * - 8
+       - 3.27
+       - 3.00
+       - 298
+     * - 16
+       - 3.62
+       - 3.00
+       - 298
+
+  Depth 8 reaches the rate at which the crossing FIFO delivers cells
+  (four cells every 1.25 ns, 3.02 cells a core cycle), so it is the depth
+  used. Depth 16 would gain about 29 cycles a block for about 6,300 cells.
+
+Pipeline depths
+  Measured in the unit testbenches, in ``clk`` cycles unless noted.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - unit
+       - latency
+     * - ``axi_reader`` and ``requant``
+       - 2 ``aclk`` edges from the R handshake to the FIFO write
+     * - ``async_fifo``
+       - 3 read-clock edges from write to ``rvalid``
+     * - ``cell_perm``
+       - 5 from ``start`` to the first addresses, then five PRBS steps a cycle
+     * - ``scatter`` to the banks
+       - 3 from a taken beat to the bank queue, 10 from ``fill_start`` to the
+         first bank write
+     * - ``drain``
+       - 5 from ``start`` to the first cell, one cell a cycle
+     * - ``pair``
+       - 1
+     * - ``demap``
+       - 10 for a one-cycle point, 12 for 256-QAM at 27 units
+     * - ``llr_pack``
+       - 1
+     * - ``llr_fifo``
+       - 2 from an accepted beat to ``llr_valid``
+
+Demapper structure
+  Every point is turned by a multiple of 90 degrees, and a one-half window
+  is mirrored, so that its candidates always fall in one fixed region. Each
+  distance unit then sees at most one candidate per constellation, issue
+  cycle and window, and its coordinate table has a few dozen entries. Units
+  are grouped by eight. Each group registers the order of every pair of its
+  distances, and the next stage picks the sixteen per-bit minima directly,
+  so no stage holds more than two compare-selects. The LLR stages undo the
+  turn by swapping bit lanes and flipping signs. The whole pipeline stalls
+  behind a skid register at its output, and every stage's data registers
+  are clock-gated by that stage's valid.
+
 Clocking
 --------
 

@@ -28,3 +28,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are stitched into the netlist after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each reset pin is synchronized in both clock domains by sync_2ff before any flip-flop uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_req_fifo.wgray", "u_req_fifo.rgray", "u_beat_fifo.wgray", "u_beat_fifo.rgray"]
+reason = "Gray-coded FIFO pointers, one bit changes per step, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_req_fifo.g_slot*", "u_beat_fifo.g_slot*"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written, and stay unchanged until the synchronized read pointer frees them"

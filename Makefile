@@ -1,0 +1,165 @@
+# t2_demap: synthesis and physical design on ORFS and ASAP7
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+PROJECT := $(abspath .)
+CONFIG := $(PROJECT)/flow/config.mk
+
+# One flow at a time uses eight threads.
+NUM_CORES ?= 8
+NUM_DU ?= 27
+FLOW_VARIANT ?= $(if $(filter 27,$(NUM_DU)),base,du$(NUM_DU))
+BUILD ?= $(PROJECT)/build/t2_demap$(if $(filter base,$(FLOW_VARIANT)),,/$(FLOW_VARIANT))
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+
+# The platform's own list is replaced on the command line, because its
+# config.mk sets it unconditionally. DFFHQx4 has no scan twin, so flip-flops
+# must map to DFFHQN, which has SDFH.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+FLOORPLAN_DIR ?= $(PROJECT)/flow/floorplan
+FLOORPLAN_FILES = $(addprefix $(FLOORPLAN_DIR)/,macros.tcl pins.tcl pdn.tcl pdn_stacks.tcl regions.tcl rules.tcl)
+RULES_DIR ?= $(if $(filter base,$(FLOW_VARIANT)),$(PROJECT)/build/rules,$(BUILD)/rules)
+PRODUCT_RULES ?= $(RULES_DIR)/product_rules.tcl
+
+ORFS = mkdir -p $(BUILD) && cd $(BUILD) && TMPDIR=/tmp $(MAKE) --no-print-directory \
+	-f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CONFIG) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	WORK_HOME=$(BUILD) \
+	RESULTS_DIR=$(RESULTS) \
+	REPORTS_DIR=$(REPORTS) \
+	LOG_DIR=$(LOGS) \
+	OBJECTS_DIR=$(BUILD)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	NUM_DU=$(NUM_DU) \
+	FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
+	RULES_DIR=$(RULES_DIR) \
+	PRODUCT_RULES=$(PRODUCT_RULES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	$(if $(RTL_DIR),RTL_DIR=$(RTL_DIR)) \
+	$(if $(RTL_PACKAGES),RTL_PACKAGES='$(RTL_PACKAGES)')
+
+# An OpenROAD session of our own, with the flow's settings, on saved databases
+SESSION = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(PROJECT)/$(2)
+
+.NOTPARALLEL:
+.PHONY: all ci signoff synth floorplan place cts route final gds ci-flow ci-check units place-timing \
+	check-floorplan check-floorplan-bad signoff-early floorplan-inputs rules \
+	redo-floorplan redo-place redo-cts redo-route runtimes clean clean-place
+
+all: place
+
+# the repository's test command: model, bench, flow through global placement
+ci:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+	signoff run signoff/t2_demap.toml --only lock,design,bench,coverage,mutants --out $(PROJECT)/build/signoff-ci
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory signoff-early EARLY_INPUT=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan-bad CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	@echo "ci: 7 passed, 0 failed"
+
+signoff: final
+	signoff run signoff/t2_demap.toml
+
+# synthesis
+synth:
+	$(ORFS) synth
+	cp -p $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	$(MAKE) --no-print-directory units
+
+$(RESULTS)/1_2_yosys.v:
+	$(ORFS) synth
+
+units: $(RESULTS)/1_2_yosys.v
+	$(PYTHON) flow/synth/unit_cells.py $(RESULTS)/1_2_yosys.v \
+		--liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*' \
+		--liberty '$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram*.lib' \
+		--out $(REPORTS)/unit_cells.txt
+
+# floorplan hooks and product rules
+floorplan-inputs:
+	@missing=""; for file in $(FLOORPLAN_FILES); do \
+		test -f $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then \
+		echo "error: floorplan scripts missing:$$missing" >&2; exit 1; fi
+
+# The rule set and the die size follow from the synthesized netlist.
+rules: $(PRODUCT_RULES)
+
+$(PRODUCT_RULES): $(RESULTS)/1_2_yosys.v $(wildcard scripts/product_rules.py)
+	@test -f scripts/product_rules.py || \
+		{ echo "error: scripts/product_rules.py is missing, so $@ cannot be written" >&2; exit 1; }
+	$(PYTHON) scripts/product_rules.py --netlist $< --out $@ --make $(RULES_DIR)/floorplan.mk
+
+# physical stages
+floorplan: synth floorplan-inputs rules
+	$(ORFS) floorplan
+
+place: synth floorplan-inputs rules
+	$(ORFS) place
+	$(MAKE) --no-print-directory place-timing
+
+cts: synth floorplan-inputs rules
+	$(ORFS) cts
+
+route: synth floorplan-inputs rules
+	$(ORFS) route
+
+final: synth floorplan-inputs rules
+	$(ORFS) finish
+
+gds: synth floorplan-inputs rules
+	$(ORFS) gds
+
+# Rerun one stage from the saved database of the stage before.
+redo-floorplan: floorplan-inputs rules
+	$(ORFS) do-floorplan
+
+redo-place: floorplan-inputs rules
+	$(ORFS) do-place
+	$(MAKE) --no-print-directory place-timing
+
+redo-cts: floorplan-inputs rules
+	$(ORFS) do-cts
+
+redo-route: floorplan-inputs rules
+	$(ORFS) do-route
+
+# Through global placement, then the design and its constraints are checked.
+ci-flow: synth floorplan-inputs rules
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory ci-check
+
+ci-check:
+	$(call SESSION,ci_check,flow/ci_check.tcl)
+
+# reports
+place-timing:
+	$(call SESSION,place_timing,flow/place_timing.tcl)
+
+check-floorplan:
+	$(call SESSION,check_floorplan,scripts/check_floorplan.tcl)
+
+# The checker must fail on a database with a bank turned the wrong way.
+check-floorplan-bad:
+	if $(call SESSION,check_floorplan_bad,scripts/check_floorplan.tcl) CHECK_BAD_INPUT=1; then \
+		echo "error: the checker passed a bad floorplan" >&2; exit 1; fi; \
+	echo "the checker failed the bad floorplan, as it must"
+
+signoff-early:
+	signoff run signoff/t2_demap.toml --early $(or $(EARLY_INPUT),$(RESULTS)/3_place.odb) \
+		--out $(PROJECT)/build/signoff-early
+
+runtimes:
+	$(PYTHON) $(FLOW_HOME)/util/genElapsedTime.py -d $(LOGS) | tee $(REPORTS)/runtimes.txt
+
+clean-place:
+	$(ORFS) clean_place
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

@@ -1,0 +1,86 @@
+# ORFS settings for t2_demap on ASAP7
+
+export DESIGN_NAME = t2_demap
+export DESIGN_NICKNAME = t2_demap
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export FLOORPLAN_DIR ?= $(FLOW_DIR)/floorplan
+export RULES_DIR ?= $(PROJECT_DIR)/build/rules
+export PRODUCT_RULES ?= $(RULES_DIR)/product_rules.tcl
+
+# macros
+export SRAM_MASTERS = fakeram7_2048x39 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# libraries and corners
+# LVT comes first, so flip-flops, ties and clock buffers are LVT. SLVT is
+# there for the resizer. The SRAM views are typical only and serve both corners.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export RTL_DIR ?= $(PROJECT_DIR)/rtl
+export RTL_PACKAGES ?= $(RTL_DIR)/t2_demap_pkg.sv $(filter-out %/t2_demap_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*_pkg.sv)))
+export VERILOG_FILES ?= $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/t2_demap.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export SYNTH_HDL_FRONTEND = slang
+export NUM_DU ?= 27
+export VERILOG_TOP_PARAMS = NUM_DU $(NUM_DU)
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# floorplan
+# The rule set generator sizes the die from the synthesized area (52% of the
+# core for cells and macros, 1.2 times wider than high) and writes DIE_AREA
+# and CORE_AREA next to the rule set.
+-include $(RULES_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_hooks.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOORPLAN_DIR)/regions.tcl
+export PDN_TCL = $(FLOORPLAN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOORPLAN_DIR)/pdn_stacks.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TNS_END_PERCENT = 100
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY ?= 0.62
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/setup.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/setup.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/setup.tcl
+
+# clock tree
+# The tree is built with timing repair skipped, then the SDC is read again
+# so that port budgets follow the built tree, and only then is timing repaired.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/setup.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export CTS_BUF_DISTANCE = 60
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/setup.tcl
+
+# final
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/setup.tcl

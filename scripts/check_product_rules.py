@@ -1,0 +1,336 @@
+"""Product rule check of a placed or routed database.
+
+openroad -python -exit scripts/check_product_rules.py --odb DB --rules build/rules/product_rules.tcl
+"""
+
+import argparse
+import bisect
+import re
+import sys
+
+import odb
+
+SPACER_TYPES = ("CORE_SPACER",)
+
+
+def read_rules(path):
+    text = open(path).read()
+    rules = {}
+    for match in re.finditer(r"^set ::product_rules\(([^)]+)\)\s+(\{.*?\}|\S+)", text, re.S | re.M):
+        rules[match.group(1)] = match.group(2).strip("{}").split()
+    return rules
+
+
+def um(value, dbu):
+    return f"{value / dbu:.3f}"
+
+
+def box_text(box, dbu):
+    return f"({um(box[0], dbu)} {um(box[1], dbu)}) ({um(box[2], dbu)} {um(box[3], dbu)})"
+
+
+def signal_iterms(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+# Clock nets run from the clock ports through buffers, inverters and clock
+# gates. A trunk net drives no register clock pin.
+def clock_nets(block, ports, registers, gates):
+    pending = []
+    for name in ports:
+        port = block.findBTerm(name)
+        if port and port.getNet():
+            pending.append(port.getNet())
+    nets = {}
+    while pending:
+        net = pending.pop()
+        if net.getName() in nets:
+            continue
+        trunk = True
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if master.getName() in registers:
+                if iterm.getMTerm().getSigType() == "CLOCK":
+                    trunk = False
+                continue
+            if master.isBlock():
+                continue
+            signals = signal_iterms(inst)
+            outputs = [other for other in signals if other.isOutputSignal()]
+            inputs = len(signals) - len(outputs)
+            if (master.getName() in gates or inputs == 1) and len(outputs) == 1 and outputs[0].getNet():
+                pending.append(outputs[0].getNet())
+        nets[net.getName()] = (net, trunk)
+    return nets
+
+
+def via_boxes(via, x, y):
+    boxes = []
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer and layer.getType() == "ROUTING":
+            boxes.append((layer.getName(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+    return boxes
+
+
+# Shapes of a routed net as (layer, x1, y1, x2, y2, kind), kind being wire, via or patch.
+# The decoder gives no patch coordinates, so those are read from the raw wire.
+def wire_shapes(wire, block):
+    rects = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == 14:
+            rects.append([wire.getData(index + offset) for offset in range(4)])
+    rects.reverse()
+
+    shapes = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    width = 0
+    while True:
+        op = decoder.next()
+        if op == decoder.END_DECODE:
+            break
+        if op in (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE):
+            layer = decoder.getLayer()
+            width = layer.getWidth()
+            point = None
+        elif op == decoder.RULE:
+            width = decoder.getRule().getWidth()
+        elif op in (decoder.POINT, decoder.POINT_EXT):
+            values = decoder.getPoint() if op == decoder.POINT else decoder.getPoint_ext()[:2]
+            x, y = values[0], values[1]
+            if point is not None and (x, y) != point:
+                half = width // 2
+                shapes.append((layer.getName(), min(x, point[0]) - half, min(y, point[1]) - half,
+                               max(x, point[0]) + half, max(y, point[1]) + half, "wire"))
+            point = (x, y)
+        elif op in (decoder.VIA, decoder.TECH_VIA):
+            via = decoder.getTechVia() if op == decoder.TECH_VIA else decoder.getVia()
+            for box in via_boxes(via, *point):
+                shapes.append(box + ("via",))
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if layer.getName() == bottom.getName() else bottom
+            width = layer.getWidth()
+        elif op == decoder.RECT:
+            dx1, dy1, dx2, dy2 = rects.pop()
+            shapes.append((layer.getName(), point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2,
+                           "patch"))
+    return shapes
+
+
+def special_shapes(net):
+    shapes = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                x, y = box.getViaXY()
+                via = box.getTechVia() or box.getBlockVia()
+                shapes.extend(shape + ("special via",) for shape in via_boxes(via, x, y))
+            else:
+                shapes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                               "special wire"))
+    return shapes
+
+
+def plant(block, db, rules, dbu):
+    tech = db.getTech()
+
+    # trunk wire on M3
+    # The clk port is made to drive one new buffer, which takes over the old loads.
+    port = block.findBTerm("clk")
+    root = port.getNet()
+    master = None
+    for lib in db.getLibs():
+        for candidate in lib.getMasters():
+            if candidate.getName().startswith("BUFx4_ASAP7_75t_"):
+                master = master or candidate
+    buffer = odb.dbInst_create(block, master, "plant_clock_buffer")
+    leaf = odb.dbNet_create(block, "plant_clock_leaf")
+    for iterm in list(root.getITerms()):
+        iterm.connect(leaf)
+    buffer.findITerm("A").connect(root)
+    buffer.findITerm("Y").connect(leaf)
+    pin = port.getBPins()[0].getBBox()
+    row = block.getRows()[0]
+    buffer.setLocation(pin.xMax() + 4000, row.getOrigin()[1])
+    buffer.setPlacementStatus("PLACED")
+    wire = odb.dbWire_create(root)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(tech.findLayer("M3"), "ROUTED")
+    x = pin.xMax() + 1000
+    encoder.addPoint(x, 20000)
+    encoder.addPoint(x, 30000)
+    encoder.end()
+    print(f"planted: an M3 wire on {root.getName()}, which now drives only plant_clock_buffer")
+
+    # padded cell against its neighbour
+    padded = set(rules["padded_masters"])
+    for row_cells in rows(block).values():
+        for left, right in zip(row_cells, row_cells[1:]):
+            inst, neighbour = left[2], right[2]
+            if inst.getMaster().getName() in padded and neighbour.getMaster().getName() not in padded \
+                    and inst.getPlacementStatus() == "PLACED" and right[0] > left[1]:
+                x, y = inst.getLocation()
+                inst.setLocation(x + right[0] - left[1], y)
+                print(f"planted: {inst.getName()} moved {um(right[0] - left[1], dbu)} um against "
+                      f"{neighbour.getName()}")
+                break
+        else:
+            continue
+        break
+
+    # supply shape on a reserved M6 track
+    layer = tech.findLayer("M6")
+    positions = [round(float(value) * dbu) for value in rules["M6,reserved"]]
+    y = positions[len(positions) // 2]
+    die = block.getDieArea()
+    x = (die.xMin() + die.xMax()) // 2
+    swire = odb.dbSWire_create(block.findNet("VSS"), "ROUTED")
+    half = layer.getWidth() // 2
+    odb.dbSBox_create(swire, layer, x, y - half, x + 1000, y + half, "STRIPE")
+    print(f"planted: a VSS shape on the reserved M6 track at y {um(y, dbu)}")
+
+
+def rows(block):
+    by_row = {}
+    for inst in block.getInsts():
+        if not inst.isPlaced() or inst.getMaster().isBlock() or inst.getMaster().getType() in SPACER_TYPES:
+            continue
+        box = inst.getBBox()
+        by_row.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst))
+    for cells in by_row.values():
+        cells.sort(key=lambda cell: cell[0])
+    return by_row
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--rules", required=True)
+    parser.add_argument("--clock-ports", nargs="+", default=["clk", "aclk"])
+    parser.add_argument("--plant", action="store_true",
+                        help="add one violation of each rule first; the check must then fail")
+    parser.add_argument("--show", type=int, default=20, help="items listed for each rule")
+    args = parser.parse_args(sys.argv[1:])
+
+    rules = read_rules(args.rules)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    if args.plant:
+        plant(block, db, rules, dbu)
+
+    violations = {"trunk": [], "padding": [], "reserved": []}
+
+    # clock trunks below the trunk layers
+    trunk_level = min(tech.findLayer(name).getRoutingLevel() for name in rules["trunk_layers"])
+    nets = clock_nets(block, args.clock_ports, set(rules["register_masters"]), set(rules["clock_gate_masters"]))
+    trunks = [net for net, trunk in nets.values() if trunk]
+    for net in trunks:
+        shapes = wire_shapes(net.getWire(), block) if net.getWire() else []
+        shapes += special_shapes(net)
+        for layer, x1, y1, x2, y2, kind in shapes:
+            if kind in ("wire", "special wire") and tech.findLayer(layer).getRoutingLevel() < trunk_level:
+                violations["trunk"].append(f"{net.getName()}: {layer} {kind} {box_text((x1, y1, x2, y2), dbu)}")
+
+    # padding
+    site_width = round(float(rules["site"][1]) * dbu)
+    padding = int(rules["padding_sites"][0]) * site_width
+    padded = set(rules["padded_masters"])
+    padded_count = 0
+    for cells in rows(block).values():
+        for index, (x1, x2, inst) in enumerate(cells):
+            if inst.getMaster().getName() not in padded:
+                continue
+            padded_count += 1
+            if index > 0 and cells[index - 1][1] > x1 - padding:
+                violations["padding"].append(f"{inst.getName()}: left, {cells[index - 1][2].getName()} at "
+                                             f"{um(x1 - cells[index - 1][1], dbu)} um")
+            if index + 1 < len(cells) and cells[index + 1][0] < x2 + padding:
+                violations["padding"].append(f"{inst.getName()}: right, {cells[index + 1][2].getName()} at "
+                                             f"{um(cells[index + 1][0] - x2, dbu)} um")
+
+    # shapes on reserved tracks
+    reserved = {}
+    for name in rules["reserved_layers"]:
+        layer = tech.findLayer(name)
+        reserved[name] = (sorted(round(float(value) * dbu) for value in rules[f"{name},reserved"]),
+                          layer.getWidth() // 2, layer.getDirection() == "VERTICAL")
+
+    def check_reserved(owner, layer, x1, y1, x2, y2, kind):
+        if layer not in reserved:
+            return
+        positions, half, vertical = reserved[layer]
+        low, high = (x1, x2) if vertical else (y1, y2)
+        index = bisect.bisect_right(positions, low - half)
+        if index < len(positions) and positions[index] < high + half:
+            axis = "x" if vertical else "y"
+            violations["reserved"].append(f"{owner}: {layer} {kind} {box_text((x1, y1, x2, y2), dbu)} "
+                                          f"on the track at {axis} {um(positions[index], dbu)}")
+
+    shape_count = 0
+    for net in block.getNets():
+        shapes = special_shapes(net)
+        if net.getWire():
+            shapes += wire_shapes(net.getWire(), block)
+        for shape in shapes:
+            shape_count += 1
+            check_reserved(net.getName(), *shape)
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                check_reserved(f"pin {bterm.getName()}", box.getTechLayer().getName(),
+                               box.xMin(), box.yMin(), box.xMax(), box.yMax(), "pin")
+    for fill in block.getFills():
+        rect = odb.Rect()
+        fill.getRect(rect)
+        check_reserved("fill", fill.getTechLayer().getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(),
+                       "fill")
+    master_shapes = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() not in master_shapes:
+            boxes = list(master.getObstructions())
+            for mterm in master.getMTerms():
+                for mpin in mterm.getMPins():
+                    boxes.extend(mpin.getGeometry())
+            master_shapes[master.getName()] = [box for box in boxes
+                                               if box.getTechLayer() and box.getTechLayer().getName() in reserved]
+        if master_shapes[master.getName()] and inst.isPlaced():
+            transform = inst.getTransform()
+            for box in master_shapes[master.getName()]:
+                rect = box.getBox()
+                transform.apply(rect)
+                check_reserved(f"instance {inst.getName()}", box.getTechLayer().getName(),
+                               rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), "master shape")
+
+    # report
+    titles = {
+        "trunk": f"clock-trunk wires below {rules['trunk_layers'][0]} ({len(trunks)} trunk nets of "
+                 f"{len(nets)} clock nets)",
+        "padding": f"padded cells without their padding ({padded_count} padded cells placed)",
+        "reserved": f"shapes on reserved tracks ({shape_count} net shapes, "
+                    + ", ".join(f"{name} {len(reserved[name][0])} tracks" for name in reserved) + ")",
+    }
+    failed = False
+    for key, title in titles.items():
+        items = violations[key]
+        print(f"{'FAIL' if items else 'pass'}: {len(items)} {title}")
+        for item in items[:args.show]:
+            print(f"    {item}")
+        if len(items) > args.show:
+            print(f"    ... {len(items) - args.show} more")
+        failed = failed or bool(items)
+    print("PRODUCT RULES " + ("FAIL" if failed else "PASS"))
+    sys.exit(1 if failed else 0)
+
+
+main()
