@@ -190,6 +190,54 @@ Demapper structure
   behind a skid register at its output, and every stage's data registers
   are clock-gated by that stage's valid.
 
+Cell count and the number of distance units
+  The table gives the cells of each unit in the synthesis of the CI run on
+  commit ``167aec0`` (ORFS with Yosys and the ABC speed script, ASAP7 SS, LVT
+  and SLVT, ``NUM_DU`` = 27; ``make units`` writes it). Cells include
+  inverters and buffers. The kit's scan flip-flop has only an inverted
+  output, so nearly every flip-flop brings an inverter.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - unit
+       - cells
+       - flip-flops
+     * - ``demap`` (27 distance units, minimum groups, LLR lanes)
+       - 75,913
+       - 5,206
+     * - ``bank_merge``, eight
+       - 13,709
+       - 2,368
+     * - ``cell_perm``
+       - 4,913
+       - 544
+     * - ``async_fifo``, both
+       - 4,423
+       - 1,648
+     * - ``cmd_ctrl``
+       - 4,418
+       - 1,905
+     * - ``scatter``
+       - 4,259
+       - 451
+     * - ``drain``, ``pair``, ``llr_pack``, ``llr_fifo``, ``axi_reader``, ``requant``, wrappers
+       - 5,785
+       - 1,321
+     * - total
+       - 113,420
+       - 13,443
+
+  The plan estimated 50,000 placed cells, with 32,000 in the demapper. The
+  measured block is more than twice that before the clock tree and hold
+  repair. ``NUM_DU`` was to be set within 21 to 27 to come nearest 50,000
+  placed cells. No value comes near it: the demapper scales by about 16%
+  from 27 to 21 units (48,400 to 40,600 cells in a flat Yosys synthesis of
+  the demapper alone), so 21 units would save about 12,000 of the block's
+  113,000 cells, and the 256-QAM rate would fall from 296 to about 230
+  cells per 1,000 cycles, below the goal of 280. We keep 27 units. The cell
+  count against the plan stays an open item.
+
 Clocking
 --------
 
