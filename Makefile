@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
 PROJECT := $(abspath .)
 CONFIG := $(PROJECT)/flow/config.mk
@@ -61,7 +62,8 @@ ci:
 	$(MAKE) --no-print-directory signoff-early EARLY_INPUT=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan-bad CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
-	@echo "ci: 7 passed, 0 failed"
+	$(MAKE) --no-print-directory check-vt CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+	@echo "ci: 8 passed, 0 failed"
 
 signoff: final
 	signoff run signoff/t2_demap.toml
@@ -144,6 +146,17 @@ place-timing:
 
 check-floorplan:
 	$(call SESSION,check_floorplan,scripts/check_floorplan.tcl)
+
+# The README's picture: make picture PICTURE_ODB=... writes runs/t2_demap_layout.png
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+picture:
+	PIC_ODB=$(PICTURE_ODB) PIC_DUMP=$(BUILD)/layout_boxes.txt $(OPENROAD) -no_init -exit scripts/layout_dump.tcl
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/layout_boxes.txt runs/t2_demap_layout.png
+
+check-vt:
+	$(call SESSION,check_vt_share,scripts/check_vt_share.tcl)
+
+# The checker must fail on a database with a bank turned the wrong way.
 
 # The checker must fail on a database with a bank turned the wrong way.
 check-floorplan-bad:

@@ -71,6 +71,6 @@ macro, because their views carry no power data.
 Hand-off views
 --------------
 
-``make handoff`` writes the routed GDS, the LEF abstract, Liberty for the
-slow and fast corners (one timing view per session), the netlist, SPEF and
-the SDC of both modes into ``build/handoff/``.
+The hand-off views (GDS, LEF abstract, Liberty for the slow and fast corners,
+netlist, SPEF and the SDC of both modes) are written from the routed
+database. The flow currently ends at detailed placement, so none exists yet.

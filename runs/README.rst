@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each flow run that decided something. Times are at SS with 5%
+OCV and ideal clocks. Cell counts are from synthesis. The records beside this
+file give the reports and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - clk WNS
+     - clk TNS
+     - aclk WNS
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - base
+     - RTL of the first integration
+     - detailed placement
+     - -24.0 ps
+     - -24.0 ps
+     - met
+     - not routed
+     - not run
+     - 138,675
+     - 53.2%
+   * - rerun
+     - RTL after the demapper rework
+     - detailed placement
+     - -44.6 ps
+     - -253 ps
+     - met
+     - not routed
+     - not run
+     - 117,111
+     - 52.8%
+   * - ci
+     - ``167aec0``
+     - detailed placement
+     - CLK_WNS
+     - CLK_TNS
+     - ACLK_WNS
+     - not routed
+     - not run
+     - 113,420
+     - UTIL

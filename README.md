@@ -9,13 +9,33 @@ order, pairs each point's I with its delayed Q, and computes max-log LLRs in
 tags, through a 512-beat FIFO in two 256x64 SRAMs. The block is one flat
 level in ASAP7 with a 1.06 GHz core clock and an 800 MHz fabric clock.
 
-LAYOUT_PICTURE
+![Placed t2_demap: bank wall with four channels, demapper in the south-east, LLR macros on the east edge](runs/t2_demap_layout.png)
 
-**State.** The block is not signed off. RESULTS_STATE
+**State.** The block is not signed off. The RTL, the testbench and the flow
+through detailed placement are in place. The clock tree, routing, GDS and a
+whole sign-off run are the next step, and every check that they need stands in
+`signoff/pending`. The figures below come from commit `167aec0` (the CI run of
+that commit, continued to detailed placement), unless a row says otherwise.
 
 ## Targets
 
-TARGETS_TABLE
+| target | requirement | measured | from |
+| --- | --- | --- | --- |
+| core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% at placement | CLK_WNS | `make place`, ideal clocks |
+| fabric clock, setup at SS | 1.25 ns | ACLK_WNS | `make place`, ideal clocks |
+| hold at SS and FF | met | not measured | needs the clock tree |
+| uncertainty, port budgets, derates | 28/38 ps setup, 8 ps hold; 425/470/500 ps; 5% and 10% on SRAMs | in the SDC; `signoff --early` sdc, constrained and exceptions pass | CI |
+| modes | func and 200 MHz shift | both in one SDC; shift timed only by `signoff --early` | CI |
+| scan | full scan | 16 chains, 14 on clk (826 to 827 flops), 2 on aclk (866) | `make check-floorplan` |
+| clock gating | gated groups as planned | 180 clock gates | `make units` |
+| skew, insertion delay | 80 ps, 350 ps | not measured | needs the clock tree |
+| SLVT share | at most 32% | 16.5% after global placement | `make check-vt` |
+| outline | 1.2:1 at 52% | 314.6 x 262.4 um (1.20:1), 53.1% after global placement | `make check-floorplan` |
+| pin sides, macro orientation | AXI north, command west, LLR east | pass | `make check-floorplan` |
+| IR drop | 2% per rail | not measured | needs the routed database |
+| throughput | 280 256-QAM cells per 1,000 cycles | 296 | bench run `test=workload` |
+| size | about 50,000 placed cells | 113,420 synthesized | `make units`; open, see the plan |
+| DRC, LVS, routing | clean | not run | needs routing |
 
 ## Open question for the customer
 
@@ -52,7 +72,8 @@ this repository.
 | --- | --- |
 | `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/` |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff run signoff/t2_demap.toml` |
+| `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml`; the stages after placement have not been run yet |
+| `make check-floorplan`, `make check-vt`, `make picture` | the floorplan and scan check, the SLVT share and the layout picture, on the placed database |
 
 The design is one flat level, so there is no flat-timing script across a
 hierarchy.
