@@ -23,15 +23,15 @@ closed. The state column says what has actually been run.
      - None in the design: the requirements fix the scattered write. Stated
        as an open question in the interface document, the integration notes
        and the README, with the gather read as the alternative.
-     - Model test ``test_permutation_direction``: shows the implemented
-       relation and that the transmitter relation is not undone. Open
-       question for the customer.
+     - Model test ``test_cell_order`` (``test_transmitted_block``): shows the implemented relation and
+       that the transmitter relation is not undone. Open question for the
+       customer.
    * - DR2
      - A non-rotated 64-QAM block takes each point's Q from the next cell.
      - high
      - ``pair`` delays Q only for rotated channels.
      - Bench run ``test=constellations``: every constellation rotated and not
-       rotated against the model, LLR by LLR.
+       rotated against the model, LLR by LLR. Passes.
    * - DR3
      - With 16 beats in flight a 150 ns round trip limits the fill to about
        0.6 cells a cycle, and 256-QAM to about 190 Mcells/s.
@@ -39,29 +39,29 @@ closed. The state column says what has actually been run.
      - 16-beat bursts, up to eight outstanding during a fill, the next
        block's first 16 beats prefetched during a drain, and a stated 200 ns
        round-trip assumption.
-     - Bench run ``test=workload`` prints ``qam256_cells_per_kcycle``
-       against the goal of 280.
+     - Bench run ``test=workload`` prints ``qam256_cells_per_kcycle`` = 296
+       against the goal of 280. Passes.
    * - DR4
      - The even and odd LLR macros still meet a read and a write.
      - medium
      - Read priority and a one-beat holding register for each macro.
      - The ``sram_256x64`` assertion, on in every run, with random
-       ``llr_ready`` in run ``test=backpressure``.
+       ``llr_ready`` in run ``test=backpressure``. Passes.
    * - DR5
      - Back-to-back 16K 256-QAM blocks share a beat, so the first block's
        last cell becomes the next block's first.
      - high
      - Requests carry first and last lanes, beats carry a lane mask, the
        fill stops at N_cells.
-     - Bench run ``test=shared_beats``: back-to-back 2,025-cell blocks in one
-       region against the model.
+     - Bench run ``test=shared``: back-to-back 2,025-cell blocks in one
+       region against the model. Passes.
    * - DR6
      - A configuration packet under a queued or draining block of its
        channel changes that block's length or mapping.
      - high
      - Each queue entry copies its channel's configuration at acceptance.
-     - Bench run ``test=reconfigure``: a packet with one block queued and one
-       draining.
+     - Bench run ``test=shared``: packets against queued, filling and
+       draining blocks of their channel. Passes.
    * - DR7
      - A reset of one domain alone leaves the FIFO pointers apart.
      - high
@@ -70,6 +70,7 @@ closed. The state column says what has actually been run.
        valids are gated by ``aresetn``.
      - Bench runs ``test=core_reset`` and ``test=fabric_reset``: each reset
        alone in mid-traffic, then an access in the first cycle after it.
+       Pass.
    * - DR8
      - A net that drives only a bank's M4 clock pin breaks the M6/M7 trunk
        rule and clocks the bank early.
@@ -90,4 +91,6 @@ closed. The state column says what has actually been run.
      - medium
      - A line for them in the sizing table, and ``NUM_DU`` chosen from the
        measured additions.
-     - Cell counts at first synthesis and at placement, in the run records.
+     - Cell counts at first synthesis and at placement, in the plan and the
+       run records. The block is about twice the planned size before the
+       tree and hold repair, which stays open.
