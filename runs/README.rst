@@ -41,10 +41,15 @@ file give the reports and what followed.
    * - ci
      - ``167aec0``
      - detailed placement
-     - CLK_WNS
-     - CLK_TNS
-     - ACLK_WNS
+     - -60.3 ps
+     - -696 ps
+     - met
      - not routed
      - not run
      - 113,420
-     - UTIL
+     - 53.1%
+
+``t2_demap_layout.png`` is written by ``make picture`` from the detailed
+placement of run ``ci``. Blue cells are free, green cells belong to the bank
+channels' placement regions, and the orange edge of each macro is its pin
+side.

@@ -21,8 +21,8 @@ that commit, continued to detailed placement), unless a row says otherwise.
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% at placement | CLK_WNS | `make place`, ideal clocks |
-| fabric clock, setup at SS | 1.25 ns | ACLK_WNS | `make place`, ideal clocks |
+| core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | -60.3 ps, TNS -696 ps, 37 endpoints, all in the demapper: missed | `make place`, ideal clocks |
+| fabric clock, setup at SS | 1.25 ns | met, worst +381.6 ps | `make place`, ideal clocks |
 | hold at SS and FF | met | not measured | needs the clock tree |
 | uncertainty, port budgets, derates | 28/38 ps setup, 8 ps hold; 425/470/500 ps; 5% and 10% on SRAMs | in the SDC; `signoff --early` sdc, constrained and exceptions pass | CI |
 | modes | func and 200 MHz shift | both in one SDC; shift timed only by `signoff --early` | CI |
@@ -30,7 +30,7 @@ that commit, continued to detailed placement), unless a row says otherwise.
 | clock gating | gated groups as planned | 180 clock gates | `make units` |
 | skew, insertion delay | 80 ps, 350 ps | not measured | needs the clock tree |
 | SLVT share | at most 32% | 16.5% after global placement | `make check-vt` |
-| outline | 1.2:1 at 52% | 314.6 x 262.4 um (1.20:1), 53.1% after global placement | `make check-floorplan` |
+| outline | 1.2:1 at 52% | 314.6 x 262.4 um (1.20:1), 53.1% after detailed placement | `make check-floorplan` |
 | pin sides, macro orientation | AXI north, command west, LLR east | pass | `make check-floorplan` |
 | IR drop | 2% per rail | not measured | needs the routed database |
 | throughput | 280 256-QAM cells per 1,000 cycles | 296 | bench run `test=workload` |
