@@ -67,7 +67,7 @@
       "+test=constellations",
       "+test=long_blocks",
       "+test=backpressure",
-      "+test=shared",
+      "+test=shared_beats",
       "+test=core_reset",
       "+test=fabric_reset"
     ]

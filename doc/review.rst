@@ -53,14 +53,14 @@ closed. The state column says what has actually been run.
      - high
      - Requests carry first and last lanes, beats carry a lane mask, the
        fill stops at N_cells.
-     - Bench run ``test=shared``: back-to-back 2,025-cell blocks in one
+     - Bench run ``test=shared_beats``: back-to-back 2,025-cell blocks in one
        region against the model. Passes.
    * - DR6
      - A configuration packet under a queued or draining block of its
        channel changes that block's length or mapping.
      - high
      - Each queue entry copies its channel's configuration at acceptance.
-     - Bench run ``test=shared``: packets against queued, filling and
+     - Bench run ``test=shared_beats``: packets against queued, filling and
        draining blocks of their channel. Passes.
    * - DR7
      - A reset of one domain alone leaves the FIFO pointers apart.

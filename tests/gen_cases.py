@@ -369,9 +369,9 @@ def backpressure(seed):
     return case
 
 
-def shared(seed):
+def shared_beats(seed):
     # shared beats, an error response, unconfigured and out-of-range channels, a late configuration
-    case = Case("shared", seed)
+    case = Case("shared_beats", seed)
     case.setup(latency_ns=80, jitter_ns=40)
 
     # four 2,025-cell blocks at consecutive offsets, with an error response inside the third
@@ -458,7 +458,7 @@ RUNS = {
     "constellations": constellations,
     "long_blocks": long_blocks,
     "backpressure": backpressure,
-    "shared": shared,
+    "shared_beats": shared_beats,
     "core_reset": core_reset,
     "fabric_reset": fabric_reset,
 }

@@ -14,7 +14,7 @@ root, with `+test=<run>`. It reads the five files of that run with `$readmemh`.
 | `constellations` | every constellation with and without rotation on 16K blocks, with erased cells, points with one half or both halves erased, a base with bits [1:0] set, and the scale extremes |
 | `long_blocks` | 64K blocks of QPSK, 16-QAM and 64-QAM, which use the 15- and 14-bit permutations, with shifts of 0 and N_cells-1, then a 64-QAM block whose first cell is the last of its beat, queued behind the one before so that its first beats are already fetched when its fill starts |
 | `backpressure` | random `llr_ready`, `arready` and `rvalid`, random DRAM latency and gaps between command words, on every constellation, then a sink that slows down and stops so that the first point of a rotated block waits at the demapper behind the last point of the block before |
-| `shared` | 2,025-cell blocks at consecutive offsets sharing beats, an error response on one beat, unconfigured and out-of-range channels, ignored words, a block that wraps at the top of the address space, and configuration packets against queued and draining blocks of their channel |
+| `shared_beats` | 2,025-cell blocks at consecutive offsets sharing beats, an error response on one beat, unconfigured and out-of-range channels, ignored words, a block that wraps at the top of the address space, and configuration packets against queued and draining blocks of their channel |
 | `core_reset` | `rst_n` alone with bursts outstanding, a descriptor offered in the first cycle after it (its channel is unconfigured again), then new blocks |
 | `fabric_reset` | `aresetn` alone while a block drains (the queued block fetches again), then while a block fills (that block leaves as zero LLRs with the error flag), each followed by a command word in the first cycle after it |
 
