@@ -46,7 +46,7 @@ module demap
     block_ctx_t ctx;
   } point_info_t;
 
-  // what the label lookup needs, three stages after the select stage
+  // what the label lookup needs, four stages after the select stage
   typedef struct packed {
     logic [2:0] kind;
     logic [4:0] window;
@@ -250,6 +250,7 @@ module demap
   logic select_valid;
   logic square_valid;
   logic product_valid;
+  logic total_valid;
   logic compare_valid;
   logic merge_valid;
   logic gather_valid;
@@ -262,6 +263,7 @@ module demap
       select_valid <= 1'b0;
       square_valid <= 1'b0;
       product_valid <= 1'b0;
+      total_valid <= 1'b0;
       compare_valid <= 1'b0;
       merge_valid <= 1'b0;
       gather_valid <= 1'b0;
@@ -271,7 +273,8 @@ module demap
       select_valid <= issue_valid;
       square_valid <= select_valid;
       product_valid <= square_valid;
-      compare_valid <= product_valid;
+      total_valid <= product_valid;
+      compare_valid <= total_valid;
       merge_valid <= compare_valid;
       gather_valid <= merge_valid;
       difference_valid <= gather_valid && gather_done;
@@ -283,6 +286,7 @@ module demap
   logic select_clk;
   logic square_clk;
   logic product_clk;
+  logic total_clk;
   logic compare_clk;
   logic merge_clk;
   logic gather_clk;
@@ -310,9 +314,16 @@ module demap
     .gated_clk  (product_clk)
   );
 
-  clock_gate u_compare_gate (
+  clock_gate u_total_gate (
     .clk        (clk),
     .enable     (advance && product_valid),
+    .test_enable(scan_en),
+    .gated_clk  (total_clk)
+  );
+
+  clock_gate u_compare_gate (
+    .clk        (clk),
+    .enable     (advance && total_valid),
     .test_enable(scan_en),
     .gated_clk  (compare_clk)
   );
@@ -349,16 +360,17 @@ module demap
   label_slot_t select_slot;
   label_slot_t square_slot;
   label_slot_t product_slot;
+  label_slot_t total_slot;
   digit_t [2:0] select_digits_i;
   digit_t [2:0] select_digits_q;
-  digit_t [2:0] square_digits_i;
-  digit_t [2:0] square_digits_q;
   logic select_first_beat;
   logic select_last_beat;
   logic square_first_beat;
   logic square_last_beat;
   logic product_first_beat;
   logic product_last_beat;
+  logic total_first_beat;
+  logic total_last_beat;
   logic compare_first_beat;
   logic compare_last_beat;
   logic merge_first_beat;
@@ -366,6 +378,7 @@ module demap
   point_info_t select_info;
   point_info_t square_info;
   point_info_t product_info;
+  point_info_t total_info;
   point_info_t compare_info;
   point_info_t merge_info;
   point_info_t gather_info;
@@ -385,8 +398,6 @@ module demap
 
   always_ff @(posedge square_clk) begin
     square_slot <= select_slot;
-    square_digits_i <= select_digits_i;
-    square_digits_q <= select_digits_q;
     square_first_beat <= select_first_beat;
     square_last_beat <= select_last_beat;
     square_info <= select_info;
@@ -399,10 +410,17 @@ module demap
     product_info <= square_info;
   end
 
+  always_ff @(posedge total_clk) begin
+    total_slot <= product_slot;
+    total_first_beat <= product_first_beat;
+    total_last_beat <= product_last_beat;
+    total_info <= product_info;
+  end
+
   always_ff @(posedge compare_clk) begin
-    compare_first_beat <= product_first_beat;
-    compare_last_beat <= product_last_beat;
-    compare_info <= product_info;
+    compare_first_beat <= total_first_beat;
+    compare_last_beat <= total_last_beat;
+    compare_info <= total_info;
   end
 
   // distance units
@@ -418,17 +436,18 @@ module demap
       .select_clk    (select_clk),
       .square_clk    (square_clk),
       .product_clk   (product_clk),
+      .total_clk     (total_clk),
       .compare_clk   (compare_clk),
       .select_phase  (issue_phase),
       .select_rotated(issue_info.ctx.rotated),
       .select_window (issue_window),
       .sample_i      (issue_sample_i),
       .sample_q      (issue_sample_q),
-      .digits_i      (square_digits_i),
-      .digits_q      (square_digits_q),
-      .label_kind    (product_slot.kind),
-      .label_window  (product_slot.window),
-      .label_cycle   (product_slot.cycle),
+      .digits_i      (select_digits_i),
+      .digits_q      (select_digits_q),
+      .label_kind    (total_slot.kind),
+      .label_window  (total_slot.window),
+      .label_cycle   (total_slot.cycle),
       .sum           (sum[unit]),
       .distance      (distance[unit]),
       .member        (member[unit])

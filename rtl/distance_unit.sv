@@ -12,6 +12,7 @@ module distance_unit
   input  logic select_clk,
   input  logic square_clk,
   input  logic product_clk,
+  input  logic total_clk,
   input  logic compare_clk,
 
   // select stage
@@ -21,7 +22,7 @@ module distance_unit
   input  logic signed [7:0] sample_i,
   input  logic signed [7:0] sample_q,
 
-  // product stage, weights as radix-4 digits
+  // square stage, weights as radix-4 digits
   input  digit_t [2:0] digits_i,
   input  digit_t [2:0] digits_q,
 
@@ -237,14 +238,20 @@ module distance_unit
   endfunction
 
   // square stage
+  // Every unit keeps its own copy of the weight digits. A shared register would drive
+  // about 400 multiplier inputs, and its buffer tree would sit in the product stage.
   logic [12:0] square_i_kept;
   logic [12:0] square_q_kept;
   logic [13:0] square_i;
   logic [13:0] square_q;
+  digit_t [2:0] square_digits_i;
+  digit_t [2:0] square_digits_q;
 
   always_ff @(posedge square_clk) begin
     square_i_kept <= kept_square(offset_i);
     square_q_kept <= kept_square(offset_q);
+    square_digits_i <= digits_i;
+    square_digits_q <= digits_q;
   end
 
   assign square_i = {square_i_kept[12:1], 1'b0, square_i_kept[0]};
@@ -272,15 +279,20 @@ module distance_unit
   logic [18:0] product_q;
 
   always_ff @(posedge product_clk) begin
-    product_i <= weighted(square_i, digits_i);
-    product_q <= weighted(square_q, digits_q);
+    product_i <= weighted(square_i, square_digits_i);
+    product_q <= weighted(square_q, square_digits_q);
+  end
+
+  // total stage
+  // The sum is registered before the pairwise compare in the group, because the add
+  // and the compare together do not fit in one cycle at the slow corner.
+  always_ff @(posedge total_clk) begin
+    sum <= 20'(product_i) + 20'(product_q);
   end
 
   // compare stage
   logic [8:0] labelled;
   logic [1:0][7:0] member_next;
-
-  assign sum = 20'(product_i) + 20'(product_q);
 
   // member[v][b] is set when the candidate exists and its bit b equals v
   assign labelled = LABELS[{label_kind, label_cycle, variant_of(label_kind, label_window, label_cycle)}];
