@@ -5,6 +5,7 @@
     "rtl/demap_tables_pkg.sv",
     "rtl/demap_slot_pkg.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_handshake.sv",
     "rtl/clock_gate.sv",
     "rtl/async_fifo.sv",
     "rtl/cmd_ctrl.sv",

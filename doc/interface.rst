@@ -65,7 +65,8 @@ Configuration packet (``2'b01``)
   [54]         rot    1 for a rotated constellation (cyclic Q delay)
   [53]         fec    0 for 16,200 bits, 1 for 64,800 bits
   [52:45]      scale  noise scale, unsigned
-  [44:32]             reserved, write 0
+  [44]         order  cell order, 0 scatter, 1 gather (see Bank mapping and permutation)
+  [43:32]             reserved, write 0
   [31:0]       base   DRAM byte address of the channel's cell 0; bits [1:0] are ignored
   ===========  =====  ====================================================
 
@@ -168,10 +169,23 @@ Bank mapping and permutation
 
 The block is written into eight banks of 2048 words, two cells a word. Cell
 address a (0 to N_cells-1) maps to bank (a/2) mod 8, row a/16 and half a mod 2.
-The cell that arrives in position k of the block is written at address
-L_r(k), and the banks are then read in address order 0, 1, 2 and so on. The
-drained sequence c is therefore ``c[L_r(k)] = d[k]``, where d is the
-requantized DRAM sequence of the block.
+The ``order`` bit of the channel's configuration selects one of two relations
+between the arriving sequence d (the requantized DRAM cells of the block, in
+DRAM order) and the drained sequence c that goes to pairing.
+
+=====  =======  ============================  ============================  ==============
+order  name     cell k of d is written at     cell q of c is read from      relation
+=====  =======  ============================  ============================  ==============
+0      scatter  L_r(k)                        q                             c[L_r(k)] = d[k]
+1      gather   k                             L_r(q)                        c[q] = d[L_r(q)]
+=====  =======  ============================  ============================  ==============
+
+Scatter order is the scattered write of the requirements, with in-order reads.
+Gather order is the receiver of the standard's transmitter, which is defined by
+g(L_r(q)) = d(q): a block interleaved by the standard leaves in its original
+order. A gather drain reads one cell a cycle, one bank word for each cell, so
+it keeps the demapper busy in every constellation. The order is copied into a
+descriptor's queue entry on acceptance like every other field of the table.
 
 L_r(k) is the cell-interleaver address of the DVB-T2 standard (ETSI EN 302 755,
 Bit-interleaved coding and modulation, Cell Interleaver)::
@@ -195,11 +209,11 @@ N_d   bits of R'_(i-1)
 ====  =====================
 
 Note that the standard defines its transmitter by g(L_r(q)) = d(q). In-order
-reads of a block written at L_r(k) therefore return the original cell order
-only where the transmitter relation is inverted. The block builds the
-scattered write as the requirements fix it. Whether the customer wants the
-gather read (sequential writes, reads at L_r(q)) instead is an open question,
-listed in the integration notes.
+reads of a block written at L_r(k) (scatter order) therefore return the
+original cell order only where the transmitter relation is inverted. Which
+order the customer's DRAM data needs is an open question, listed in the
+integration notes. Both are built, and a channel uses scatter order unless its
+configuration packet sets ``order``.
 
 Pairing and points
 ------------------
@@ -298,24 +312,38 @@ Fill against drain
 Resets
 ------
 
-Each reset acts in its own domain two clock edges after it falls, and is
-also seen by the other domain. Flip-flops are reset synchronously.
+Both resets must be asserted together at power-up. After that, either can be
+asserted alone.
+
+Each reset pin is caught by a two-flop synchronizer in its own domain and then
+handed to the other domain by a request and acknowledge handshake. The domain
+that caught the reset stays in reset until the other domain has seen the
+request and seen it end. A pulse that is caught in its own domain therefore
+always reaches both sides of both crossing FIFOs, however short it is, and the
+other domain's copy ends before the catching domain leaves reset. A pulse that
+contains no rising edge of its own clock may be missed, and is then ignored by
+both domains. A pulse of at least one period of its own clock (0.943 ns for
+``rst_n``, 1.25 ns for ``aresetn``) is always taken. Both domains have left
+reset at most 25 ns after the pin rises. Flip-flops are reset synchronously.
 
 ``rst_n`` alone
   The core side empties the command queue, clears the configuration table to
   unconfigured, drops the block in progress and empties the LLR FIFO.
   ``cmd_ready`` and ``llr_valid`` are low from two ``clk`` edges after
-  ``rst_n`` falls until two ``clk`` edges after it rises. The fabric side
+  ``rst_n`` falls until the core side leaves reset. The fabric side
   keeps ``m_axi_rready`` high for the beats of its outstanding bursts, drops
   them, and issues no new burst until both resets have ended and every
   outstanding burst has returned.
 
 ``aresetn`` alone
-  ``m_axi_arvalid`` and ``m_axi_rready`` go low at once. Bursts in flight are
-  forgotten. On the core side, a block whose fill had not finished is closed
-  as erased: it leaves as N_cells x m zero LLRs with the error flag on every
-  beat. A block that was draining is unaffected. Queued blocks keep their
-  place and fetch their cells from the start once both resets have ended.
+  ``m_axi_arvalid`` and ``m_axi_rready`` go low at once and stay low until
+  the fabric side leaves reset. Bursts in flight are forgotten. On the core
+  side, a block whose fill had not finished is closed as erased: it leaves
+  as N_cells x m zero LLRs with the error flag on every beat. A block that was draining is unaffected and leaves unchanged. Queued
+  blocks keep their place and fetch their cells from the start once both
+  resets have ended. This holds for the block after a draining one too: the
+  beats that were requested for it during the drain, whether still in flight
+  or already in the crossing FIFO, are dropped and requested again.
 
 Both crossing FIFOs are held empty on both sides while either reset is seen.
 A command word offered in the first cycle after a reset ends is held until

@@ -49,33 +49,27 @@ module t2_demap
   // Chains are stitched in the netlist, so the outputs stand tied here.
   assign scan_out = '0;
 
-  // reset synchronizers
-  logic core_rst_n_clk;
-  logic fabric_rst_n_clk;
-  logic core_rst_n_aclk;
-  logic fabric_rst_n_aclk;
-
-  sync_2ff #(.WIDTH(2)) u_reset_sync_clk (
-    .clk (clk),
-    .d   ({rst_n, aresetn}),
-    .q   ({core_rst_n_clk, fabric_rst_n_clk})
-  );
-
-  sync_2ff #(.WIDTH(2)) u_reset_sync_aclk (
-    .clk (aclk),
-    .d   ({rst_n, aresetn}),
-    .q   ({core_rst_n_aclk, fabric_rst_n_aclk})
-  );
-
+  // resets, each caught in its own domain and handed to the other
   logic core_reset;
-  logic fabric_reset_seen;
-  logic fabric_reset;
   logic core_reset_seen;
+  logic fabric_reset;
+  logic fabric_reset_seen;
 
-  assign core_reset = !core_rst_n_clk;
-  assign fabric_reset_seen = !fabric_rst_n_clk;
-  assign fabric_reset = !fabric_rst_n_aclk;
-  assign core_reset_seen = !core_rst_n_aclk;
+  reset_handshake u_core_reset (
+    .local_clk  (clk),
+    .local_rst_n(rst_n),
+    .remote_clk (aclk),
+    .local_reset(core_reset),
+    .remote_seen(core_reset_seen)
+  );
+
+  reset_handshake u_fabric_reset (
+    .local_clk  (aclk),
+    .local_rst_n(aresetn),
+    .remote_clk (clk),
+    .local_reset(fabric_reset),
+    .remote_seen(fabric_reset_seen)
+  );
 
   // burst requests, clk to aclk
   logic req_valid;
