@@ -215,14 +215,13 @@ def main():
         if not args.core:
             parser.error("--die needs --core")
         die, core = tuple(args.die), tuple(args.core)
-        cells = macros = None
 
     for box in (die, core):
         for value in box:
             if abs(value / grid - round(value / grid)) > 1e-6:
                 sys.exit(f"product_rules: {value} is off the {grid} um manufacturing grid")
 
-    # reserved tracks, counted from the first track of the die
+    # reserved tracks, the first track of the die counting as the first
     reserved = {}
     for layer in RESERVED_LAYERS:
         info = layers[layer]
@@ -270,7 +269,7 @@ def main():
         lines.append(f"set ::product_rules(size_source) {{{source}}}")
     lines += [
         "",
-        "# reserved tracks: every fifth track, counted from the first track of the die",
+        "# reserved tracks: the fifth, the tenth and every further fifth track from the die's first",
         f"set ::product_rules(reserved_layers) {{{' '.join(RESERVED_LAYERS)}}}",
         f"set ::product_rules(reserved_period) {RESERVED_PERIOD}",
     ]

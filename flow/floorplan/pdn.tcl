@@ -19,5 +19,5 @@ add_pdn_connect -grid core -layers {M1 M2}
 # The default V8 array breaks the cut spacing of the GDS rules.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Nothing joins the rails and the SRAM pins to M9 here: the via stacks that
-# keep off the reserved M5 and M6 tracks follow in pdn_stacks.tcl, after pdngen.
+# The rails and the SRAM pins get their via stacks to M9 in pdn_stacks.tcl
+# after pdngen, because pdngen cannot keep them off the reserved M5 and M6 tracks.

@@ -59,6 +59,11 @@ proc stacks_rect { swire layer_name x1 y1 x2 y2 } {
   odb::dbSBox_create $swire [stacks_layer $layer_name] $x1 $y1 $x2 $y2 STRIPE
 }
 
+proc stacks_square { swire layer_name x y size } {
+  set half [expr { $size / 2 }]
+  stacks_rect $swire $layer_name [expr { $x - $half }] [expr { $y - $half }] [expr { $x + $half }] [expr { $y + $half }]
+}
+
 proc stacks_pad { swire layer_name x y } {
   set layer [stacks_layer $layer_name]
   set half_width [expr { [$layer getWidth] / 2 }]
@@ -98,15 +103,23 @@ foreach layer_name {M2 M3 M4 M5 M6 M7 M8} {
   set ::stacks(via,$layer_name) [stacks_via $layer_name]
   lappend ::stacks(vias) $::stacks(via,$layer_name)
 }
-foreach layer_name {M3 M4 M5 M6 M7 M8} {
+foreach layer_name {M3 M4 M5 M6 M7} {
   set ::stacks(pad,$layer_name) [stacks_pad_length $layer_name]
 }
+
+# The GDS rules are stricter on M8 than the LEF. A short M8 shape must be
+# 60 nm wide, and keep 1 um from any M8 edge longer than 1 um (M8.W.2, M8.S.8),
+# so the M8 pad is square and stays 1 um clear of the M8 straps.
+set m8 [stacks_layer M8]
+set ::stacks(m8_pad) [expr { int(ceil(sqrt([$m8 getArea]) * $dbu)) }]
+set ::stacks(m8_pad) [expr { $::stacks(m8_pad) + $::stacks(m8_pad) % 2 }]
+set ::stacks(m8_clearance) [expr { $::stacks(m8_pad) / 2 + round(1.0 * $dbu) }]
 lassign [stacks_free_tracks M5] m5_free m5_pitch m5_reserved
 lassign [stacks_free_tracks M6] m6_free m6_pitch m6_reserved
 
 # straps, rails and SRAM pins
 set straps {}
-set m8_bands {}
+set m8_straps {}
 set targets {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -119,7 +132,7 @@ foreach net_name {VDD VSS} {
       if { $layer_name eq "M9" } {
         lappend straps [list $net_name [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
       } elseif { $layer_name eq "M8" } {
-        lappend m8_bands [list [$box yMin] [$box yMax]]
+        lappend m8_straps [list $net_name [$box yMin] [$box yMax]]
       } elseif { $layer_name eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN" } {
         lappend targets [list $net_name M2 [expr { ([$box yMin] + [$box yMax]) / 2 }] \
           [$box xMin] [$box xMax]]
@@ -153,7 +166,7 @@ foreach inst [$block getInsts] {
 # Two columns a strap, each on a free M5 track with both neighbours free,
 # so that no single via stack feeds a rail crossing alone.
 set column_offset [expr { round(0.24 * $dbu) }]
-set half_m8 [expr { $::stacks(pad,M8) / 2 }]
+set half_m8 [expr { $::stacks(m8_pad) / 2 }]
 set columns {}
 foreach strap $straps {
   lassign $strap net_name x1 x2 y1 y2
@@ -179,59 +192,61 @@ foreach strap $straps {
   }
 }
 
-# A stack lands on M6 on a free track, and on M8 clear of the straps there.
-# The M8 spacing is a table whose first entry equals the width.
-set m8 [stacks_layer M8]
-set ::stacks(m8_clearance) [expr { [$m8 getWidth] / 2 + max([$m8 getSpacing], [$m8 getWidth]) }]
-set ::stacks(m8_half) [expr { [stacks_via_extent $::stacks(via,M8) $m8 y] / 2 }]
-set ::stacks(m8_bands) [lsort -integer -index 0 $m8_bands]
+# A stack lands on M6 on a free track. On M8 it lands inside a strap of its
+# own net, or on a pad clear of every strap. Landings in one column are
+# shared, or far enough apart for the M8 pads.
+set ::stacks(m8_straps) [lsort -integer -index 1 $m8_straps]
+set ::stacks(m8_enclosure) [expr { [stacks_via_extent $::stacks(via,M7) $m8 y] / 2 }]
 set ::stacks(m5_end) [expr { max([stacks_via_extent $::stacks(via,M4) [stacks_layer M5] y],
   [stacks_via_extent $::stacks(via,M5) [stacks_layer M5] y]) / 2 }]
 set ::stacks(m5_gap) [expr { 2 * [[stacks_layer M5] getSpacing] }]
 set ::stacks(m6_free) $m6_free
-set ::stacks(max_jog) [expr { round(0.6 * $dbu) }]
+set ::stacks(landing_gap) [expr { 3 * $m6_pitch }]
+set ::stacks(max_jog) [expr { round(1.6 * $dbu) }]
 
-proc stacks_landing { y column_index column_low column_high } {
+# Landing track for a stack from height y in a column, whether it needs an
+# M8 pad, and whether an earlier stack already lands there.
+proc stacks_landing { net_name y column_index column_low column_high } {
   set start [lsearch -integer -sorted -bisect $::stacks(m6_free) $y]
   set candidates {}
-  for { set index [expr { max(0, $start - 12) }] } { $index <= $start + 12 } { incr index } {
+  for { set index [expr { max(0, $start - 40) }] } { $index <= $start + 40 } { incr index } {
     set track [lindex $::stacks(m6_free) $index]
-    if { $track eq "" || $track - $::stacks(m8_half) < $column_low
-      || $track + $::stacks(m8_half) > $column_high } {
+    if { $track eq "" || abs($track - $y) > $::stacks(max_jog) } {
       continue
     }
-    if { abs($track - $y) <= $::stacks(max_jog) } {
-      lappend candidates [list [expr { abs($track - $y) }] $track]
+    if { $track - $::stacks(m8_pad) < $column_low || $track + $::stacks(m8_pad) > $column_high } {
+      continue
     }
+    lappend candidates [list [expr { abs($track - $y) }] $track]
   }
-  set bands $::stacks(m8_bands)
-  set first [lsearch -integer -sorted -bisect -index 0 $bands [expr { $y - 2 * $::stacks(max_jog) }]]
-  set bands [lrange $bands [expr { max(0, $first - 1) }] [expr { $first + 3 }]]
-  set used [lrange [dict get $::stacks(used) $column_index] end-2 end]
+  set first [lsearch -integer -sorted -bisect -index 1 $::stacks(m8_straps) \
+    [expr { $y - $::stacks(max_jog) - 2 * $::stacks(m8_clearance) }]]
+  set straps [lrange $::stacks(m8_straps) [expr { max(0, $first) }] [expr { $first + 4 }]]
+  set landings [dict get $::stacks(landings) $column_index]
   foreach candidate [lsort -integer -index 0 $candidates] {
     set track [lindex $candidate 1]
-    set clear 1
-    foreach band $bands {
-      lassign $band low high
-      if { $track + $::stacks(m8_clearance) > $low && $track - $::stacks(m8_clearance) < $high } {
-        set clear 0
-        break
+    set on_strap 0
+    set near_strap 0
+    foreach strap $straps {
+      lassign $strap strap_net low high
+      if { $strap_net eq $net_name && $track - $::stacks(m8_enclosure) >= $low
+        && $track + $::stacks(m8_enclosure) <= $high } {
+        set on_strap 1
+      } elseif { $track + $::stacks(m8_clearance) > $low && $track - $::stacks(m8_clearance) < $high } {
+        set near_strap 1
       }
     }
-    if { !$clear } {
+    if { $near_strap && !$on_strap } {
       continue
     }
-    set low [expr { min($y, $track) - $::stacks(m5_end) }]
-    set high [expr { max($y, $track) + $::stacks(m5_end) }]
-    foreach interval $used {
-      lassign $interval used_low used_high
-      if { $low - $::stacks(m5_gap) < $used_high && $high + $::stacks(m5_gap) > $used_low } {
-        set clear 0
-        break
+    set spaced 1
+    foreach landing [lrange $landings end-3 end] {
+      if { $landing != $track && abs($landing - $track) < $::stacks(landing_gap) } {
+        set spaced 0
       }
     }
-    if { $clear } {
-      return $track
+    if { $spaced } {
+      return [list $track [expr { !$on_strap }] [expr { $track in $landings }]]
     }
   }
   return ""
@@ -241,9 +256,11 @@ set swires [dict create]
 foreach net_name {VDD VSS} {
   dict set swires $net_name [odb::dbSWire_create [$block findNet $net_name] ROUTED]
 }
-set ::stacks(used) [dict create]
+set ::stacks(landings) [dict create]
+set segments [dict create]
 for { set index 0 } { $index < [llength $columns] } { incr index } {
-  dict set ::stacks(used) $index {}
+  dict set ::stacks(landings) $index {}
+  dict set segments $index {}
 }
 
 set built [dict create M2 0 M4 0]
@@ -251,6 +268,7 @@ set jogs 0
 set failed {}
 set unconnected_rails 0
 set pad_margin [expr { $::stacks(pad,M4) / 2 }]
+set half_width [expr { [[stacks_layer M5] getWidth] / 2 }]
 foreach target [lsort -integer -index 2 $targets] {
   lassign $target net_name layer_name y x1 x2 owner
   set swire [dict get $swires $net_name]
@@ -263,12 +281,13 @@ foreach target [lsort -integer -index 2 $targets] {
       || $y < $column_y1 || $y > $column_y2 } {
       continue
     }
-    set landing [stacks_landing $y $index $column_y1 $column_y2]
+    set landing [stacks_landing $net_name $y $index $column_y1 $column_y2]
     if { $landing eq "" } {
       lappend failed [list $net_name $layer_name [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
       continue
     }
-    if { abs($landing - $y) > $m6_pitch / 2 } {
+    lassign $landing track pad shared
+    if { abs($track - $y) > $m6_pitch / 2 } {
       incr jogs
     }
 
@@ -281,26 +300,39 @@ foreach target [lsort -integer -index 2 $targets] {
     }
     odb::dbSBox_create $swire $::stacks(via,M4) $x $y STRIPE
 
-    # M5 carries the stack to its M6 track
-    set half_width [expr { [[stacks_layer M5] getWidth] / 2 }]
-    set low [expr { min($y, $landing) - $::stacks(m5_end) }]
-    set high [expr { max($y, $landing) + $::stacks(m5_end) }]
+    # M5 carries the stack to its M6 track, merging with a neighbour it would nearly touch
+    set low [expr { min($y, $track) - $::stacks(m5_end) }]
+    set high [expr { max($y, $track) + $::stacks(m5_end) }]
     if { $high - $low < $::stacks(pad,M5) } {
       set middle [expr { ($low + $high) / 2 }]
       set low [expr { $middle - $::stacks(pad,M5) / 2 }]
       set high [expr { $middle + $::stacks(pad,M5) / 2 }]
     }
+    foreach previous [lrange [dict get $segments $index] end-3 end] {
+      lassign $previous previous_low previous_high
+      if { $low > $previous_high && $low - $previous_high < $::stacks(m5_gap) } {
+        set low $previous_high
+      }
+      if { $high < $previous_low && $previous_low - $high < $::stacks(m5_gap) } {
+        set high $previous_low
+      }
+    }
     stacks_rect $swire M5 [expr { $x - $half_width }] $low [expr { $x + $half_width }] $high
-    dict lappend ::stacks(used) $index [list $low $high]
+    dict lappend segments $index [list $low $high]
 
-    # M6 up to the strap
-    odb::dbSBox_create $swire $::stacks(via,M5) $x $landing STRIPE
-    stacks_pad $swire M6 $x $landing
-    odb::dbSBox_create $swire $::stacks(via,M6) $x $landing STRIPE
-    stacks_pad $swire M7 $x $landing
-    odb::dbSBox_create $swire $::stacks(via,M7) $x $landing STRIPE
-    stacks_pad $swire M8 $x $landing
-    odb::dbSBox_create $swire $::stacks(via,M8) $x $landing STRIPE
+    # M6 up to the strap, unless another stack already lands here
+    if { !$shared } {
+      odb::dbSBox_create $swire $::stacks(via,M5) $x $track STRIPE
+      stacks_pad $swire M6 $x $track
+      odb::dbSBox_create $swire $::stacks(via,M6) $x $track STRIPE
+      stacks_pad $swire M7 $x $track
+      odb::dbSBox_create $swire $::stacks(via,M7) $x $track STRIPE
+      if { $pad } {
+        stacks_square $swire M8 $x $track $::stacks(m8_pad)
+        odb::dbSBox_create $swire $::stacks(via,M8) $x $track STRIPE
+      }
+      dict lappend ::stacks(landings) $index $track
+    }
 
     dict incr built $layer_name
     incr stacks_here

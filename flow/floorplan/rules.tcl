@@ -18,10 +18,10 @@ set dbu [$block getDbUnitsPerMicron]
 # The rule set holds track positions for one die, so a die of another size
 # would leave the real fifth tracks open.
 set die [$block getDieArea]
-set die_um [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-foreach have $die_um want $::product_rules(die) {
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+foreach have $die_box want $::product_rules(die) {
   if { abs($have - round($want * $dbu)) > 0 } {
-    utl::error FLW 702 "Die [lmap v $die_um { expr { $v / double($dbu) } }] differs from\
+    utl::error FLW 702 "Die [lmap v $die_box { expr { $v / double($dbu) } }] differs from\
       the rule set's die $::product_rules(die): rerun scripts/product_rules.py."
   }
 }
