@@ -33,7 +33,12 @@ reason = "scan flip-flops and chains are stitched into the netlist after synthes
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "each reset pin is synchronized in both clock domains by sync_2ff before any flip-flop uses it"
+reason = "each reset pin is synchronized in its own clock domain by sync_2ff before any flip-flop uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.request", "u_fabric_reset.request", "u_core_reset.u_remote.stage2", "u_fabric_reset.u_remote.stage2"]
+reason = "reset request and its acknowledge, each a level held until the other domain has answered, into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
