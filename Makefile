@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PYTHON_EXE ?= python3
+OPENROAD ?= openroad
 
 PROJECT := $(abspath .)
 CONFIG := $(PROJECT)/flow/config.mk
@@ -49,7 +50,7 @@ SESSION = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(PROJECT)/$(2)
 
 .NOTPARALLEL:
 .PHONY: all ci signoff synth floorplan place cts route final gds ci-flow ci-check units place-timing \
-	check-floorplan check-floorplan-bad signoff-early floorplan-inputs rules \
+	check-floorplan check-floorplan-bad check-rules check-rules-bad signoff-early floorplan-inputs rules \
 	redo-floorplan redo-place redo-cts redo-route runtimes clean clean-place
 
 all: place
@@ -163,6 +164,17 @@ check-floorplan-bad:
 	if $(call SESSION,check_floorplan_bad,scripts/check_floorplan.tcl) CHECK_BAD_INPUT=1; then \
 		echo "error: the checker passed a bad floorplan" >&2; exit 1; fi; \
 	echo "the checker failed the bad floorplan, as it must"
+
+# The product rules on a routed database. The check must fail on a copy with
+# one planted violation of each rule.
+RULES_ODB ?= $(RESULTS)/6_final.odb
+check-rules:
+	$(OPENROAD) -python -exit scripts/check_product_rules.py --odb $(RULES_ODB) --rules $(PRODUCT_RULES)
+
+check-rules-bad:
+	if $(OPENROAD) -python -exit scripts/check_product_rules.py --odb $(RULES_ODB) --rules $(PRODUCT_RULES) --plant; then \
+		echo "error: the product rule check passed a database with planted violations" >&2; exit 1; fi; \
+	echo "the product rule check failed the planted database, as it must"
 
 signoff-early:
 	signoff run signoff/t2_demap.toml --early $(or $(EARLY_INPUT),$(RESULTS)/3_place.odb) \
