@@ -162,7 +162,8 @@ AXI read policy
   The rest follow once that block's fill starts.
 * There is no ID. Data is expected in request order.
 * ``m_axi_arvalid`` and ``m_axi_rready`` are forced low while ``aresetn`` is
-  low, with no clock edge needed.
+  low, with no clock edge needed, and stay low while the fabric side is in
+  reset (see Resets).
 
 Bank mapping and permutation
 ----------------------------
@@ -337,7 +338,13 @@ reset at most 25 ns after the pin rises. Flip-flops are reset synchronously.
 
 ``aresetn`` alone
   ``m_axi_arvalid`` and ``m_axi_rready`` go low at once and stay low until
-  the fabric side leaves reset. Bursts in flight are forgotten. On the core
+  the fabric side leaves reset. Note that the fabric side is in reset only
+  from the second rising ``aclk`` edge of the pulse on, so a pulse with fewer
+  than two rising ``aclk`` edges lets the two outputs follow the fabric side
+  again from the end of the pulse until that second edge. AXI wants the
+  valid outputs low all through a reset, so ``aresetn`` must hold two rising
+  ``aclk`` edges (1.25 ns or more past the first edge) for the port to
+  follow the AXI rules. Bursts in flight are forgotten. On the core
   side, a block whose fill had not finished is closed as erased: it leaves
   as N_cells x m zero LLRs with the error flag on every beat. A block that was draining is unaffected and leaves unchanged. Queued
   blocks keep their place and fetch their cells from the start once both

@@ -112,7 +112,9 @@ module axi_reader
   assign m_axi_arlen = {4'b0000, ar_len_q};
   assign m_axi_arsize = 3'b100;
   assign m_axi_arburst = 2'b01;
-  assign m_axi_arvalid = ar_valid_q && aresetn;
+  // The pin clears the handshake outputs at once and the caught reset keeps
+  // them low, because the output flops clear only one edge after the catch.
+  assign m_axi_arvalid = ar_valid_q && aresetn && !reset;
 
   // The lane flags are queued when the request is taken, so the count
   // already covers an address that is still waiting for arready.
@@ -202,7 +204,7 @@ module axi_reader
     end
   end
 
-  assign m_axi_rready = rready_q && aresetn;
+  assign m_axi_rready = rready_q && aresetn && !reset;
 
   always_ff @(posedge aclk) begin
     if (reset) begin
