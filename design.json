@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=shared_beats",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=fabric_pulse"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,6 +23,12 @@ module t2_demap_tb;
   localparam logic [7:0] OP_TOTALS = 8'h08;
   localparam logic [7:0] OP_FIGURE = 8'h09;
   localparam logic [7:0] OP_WAIT_REQUESTED = 8'h0A;
+  localparam logic [7:0] OP_CORE_PULSE = 8'h0B;
+  localparam logic [7:0] OP_FABRIC_PULSE = 8'h0C;
+  localparam logic [7:0] OP_EXPECT_DRAINING = 8'h0D;
+
+  // a clk edge at most this long before the aclk edge that starts a one-edge rst_n pulse
+  localparam real PULSE_PHASE_NS = 0.1;
 
   // run options
   string test_name;
@@ -238,28 +244,86 @@ module t2_demap_tb;
     end
   end
 
-  // cycle count and reset history, clk side
+  // cycle count, clk side
   int clk_cycle;
-  logic [3:0] core_history;
   int stall;
   int stall_limit;
+  realtime clk_rise;
 
   initial begin
     clk_cycle = 0;
-    core_history = '0;
     stall = 0;
+    clk_rise = 0.0;
   end
 
   always @(posedge clk) begin
     clk_cycle++;
-    core_history <= {core_history[2:0], rst_n};
+    clk_rise = $realtime;
   end
 
-  // core reset in force for the outputs: rst_n was low at the second and third edge before this one
-  logic core_reset_inside;
-  logic core_reset_near;
-  assign core_reset_inside = !core_history[1] && !core_history[2];
-  assign core_reset_near = !rst_n || (core_history != 4'hF);
+  // Reset windows
+  // Outputs launched from the second clock edge after a reset pin falls carry their reset
+  // values. The pin passes a two-flop synchronizer in its own domain, so this lasts at least
+  // up to the second edge that sees it high again. The handshake with the other domain may
+  // stretch the reset by an amount that is not given, up to 25 ns after the pin rises, and
+  // the rules of normal operation apply only after that.
+  localparam real RESET_EXIT_NS = 25.0;
+
+  logic [1:0] core_sync;
+  logic core_reset_launch;
+  realtime core_rise;
+  realtime fabric_rise;
+  logic core_exit_pending;
+  int core_exit_commands;
+
+  initial begin
+    core_sync = 2'b11;
+    core_reset_launch = 1'b0;
+    core_rise = 0.0;
+    fabric_rise = 0.0;
+    core_exit_pending = 1'b0;
+    core_exit_commands = 0;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise = $realtime;
+    core_exit_pending = 1'b1;
+    core_exit_commands = commands_taken;
+  end
+
+  always @(posedge aresetn) begin
+    fabric_rise = $realtime;
+  end
+
+  // Outputs sampled at a clk edge were launched one period earlier.
+  function automatic bit core_settled();
+    return rst_n && $realtime >= core_rise + (RESET_EXIT_NS + clk_period_ns) * 1ns;
+  endfunction
+
+  function automatic bit fabric_settled();
+    return aresetn && $realtime >= fabric_rise + (RESET_EXIT_NS + clk_period_ns) * 1ns;
+  endfunction
+
+  always @(posedge clk) begin
+    if (core_reset_launch) begin
+      if (cmd_ready) begin
+        fail("cmd_ready high during core reset");
+      end
+      if (llr_valid) begin
+        fail("llr_valid high during core reset");
+      end
+    end
+    core_reset_launch = (core_sync != 2'b11);
+    core_sync = {core_sync[0], rst_n};
+
+    // once both sides are out of reset, cmd_ready is high unless four words filled the queue
+    if (core_exit_pending && core_settled() && fabric_settled()) begin
+      core_exit_pending = 1'b0;
+      if (!cmd_ready && commands_taken - core_exit_commands < 4) begin
+        fail($sformatf("cmd_ready still low %0.3f ns after rst_n rose", ($realtime - core_rise) / 1ns));
+      end
+    end
+  end
 
   // watchdog
   always @(posedge clk) begin
@@ -295,12 +359,9 @@ module t2_demap_tb;
         $display("BENCH TRACE %0.3f ns: command %0d taken, %016h", $realtime / 1ns, commands_taken, cmd_data);
       end
     end
-    if (core_reset_inside && cmd_ready) begin
-      fail("cmd_ready high during core reset");
-    end
 
     // packets and ignored words wait at most one cycle, behind a full queue
-    if (cmd_valid && cmd_data[63:62] != 2'b10 && !core_reset_near) begin
+    if (cmd_valid && cmd_data[63:62] != 2'b10 && core_settled() && fabric_settled()) begin
       if (!cmd_ready) begin
         command_wait++;
       end else begin
@@ -330,8 +391,6 @@ module t2_demap_tb;
   // LLR port
   int beat_index;
   int beats_checked;
-  int llr_jump_request;
-  int llr_jump_done;
   int llr_jump_target;
   longint block_first_cycle [MAX_BLOCKS];
   longint block_last_cycle [MAX_BLOCKS];
@@ -341,8 +400,6 @@ module t2_demap_tb;
   initial begin
     beat_index = 0;
     beats_checked = 0;
-    llr_jump_request = 0;
-    llr_jump_done = 0;
     llr_held = 1'b0;
     llr_ready = 1'b0;
   end
@@ -352,20 +409,20 @@ module t2_demap_tb;
   end
 
   always @(posedge clk) begin
-    // after a core reset the expected stream continues with the blocks sent after it
-    if (llr_jump_done != llr_jump_request) begin
+    // The core side has left reset once it takes a command word, and at the latest 25 ns after
+    // rst_n rose. Beats and bursts from then on belong to the blocks sent after the reset.
+    if (core_switch_pending && (commands_taken != core_switch_commands || $realtime >= core_rise + RESET_EXIT_NS * 1ns)) begin
       if (beat_index > llr_jump_target) begin
         fail($sformatf("%0d LLR beats before the core reset, only %0d expected", beat_index, llr_jump_target));
       end
       beat_index = llr_jump_target;
-      llr_jump_done = llr_jump_request;
+      core_switch_pending = 1'b0;
+      core_switch_time = $realtime;
+      core_exited = 1'b1;
+      burst_switch_pending = 1'b1;
     end
 
-    if (core_reset_inside && llr_valid) begin
-      fail("llr_valid high during core reset");
-    end
-
-    if (llr_held && !core_reset_near) begin
+    if (llr_held && core_settled()) begin
       if (!llr_valid) begin
         fail($sformatf("llr_valid dropped before llr_ready at LLR beat %0d", beat_index));
       end else if ({llr_tag, llr_data} != llr_held_beat) begin
@@ -433,14 +490,19 @@ module t2_demap_tb;
   int requested [MAX_BLOCKS];
   int returned [MAX_BLOCKS];
   int in_flight [$];
-  logic [3:0] core_history_aclk;
-  logic [3:0] fabric_history;
   logic address_active;
   realtime address_rise;
-  realtime core_fall;
-  logic core_switch;
+  realtime aclk_rise;
+  int aclk_cycle;
+  logic core_switch_pending;
+  int core_switch_commands;
+  realtime core_switch_time;
+  logic core_exited;
+  logic burst_switch_pending;
   logic core_recovering;
   int core_target;
+  logic [1:0] fabric_sync;
+  logic fabric_hold;
   int fabric_jump_request;
   int fabric_jump_done;
   int fabric_target;
@@ -451,13 +513,18 @@ module t2_demap_tb;
     request_index = 0;
     requests_checked = 0;
     outstanding = 0;
-    core_history_aclk = '0;
-    fabric_history = '0;
     address_active = 1'b0;
     address_rise = 0.0;
-    core_fall = 0.0;
-    core_switch = 1'b0;
+    aclk_rise = 0.0;
+    aclk_cycle = 0;
+    core_switch_pending = 1'b0;
+    core_switch_commands = 0;
+    core_switch_time = 0.0;
+    core_exited = 1'b0;
+    burst_switch_pending = 1'b0;
     core_recovering = 1'b0;
+    fabric_sync = 2'b11;
+    fabric_hold = 1'b1;
     fabric_jump_request = 0;
     fabric_jump_done = 0;
     address_held = 1'b0;
@@ -469,7 +536,10 @@ module t2_demap_tb;
     end
   end
 
-  // arvalid and rready fall with aresetn, without a clock edge
+  // Arvalid and rready fall with aresetn, without a clock edge. Once an aclk edge has seen the
+  // pin low they stay low until the fabric side leaves reset, at the earliest on the first
+  // aclk edge whose synchronizer output is high again. A rise in between is caught even where
+  // no edge samples it.
   always @(negedge aresetn) begin
     #1ps;
     if (m_axi_arvalid || m_axi_rready) begin
@@ -477,20 +547,27 @@ module t2_demap_tb;
     end
   end
 
-  always @(posedge aclk) begin
-    core_history_aclk <= {core_history_aclk[2:0], rst_n};
-    fabric_history <= {fabric_history[2:0], aresetn};
-
-    if (!rst_n && core_history_aclk[0]) begin
-      core_fall = $realtime;
-      core_switch = 1'b1;
-      core_recovering = 1'b1;
+  always @(posedge m_axi_arvalid or posedge m_axi_rready) begin
+    #1ps;
+    if ((fabric_hold || !aresetn) && (m_axi_arvalid || m_axi_rready)) begin
+      fail($sformatf("arvalid %b rready %b rose before the fabric side left reset (aresetn %b)", m_axi_arvalid, m_axi_rready, aresetn));
     end
+  end
+
+  always @(posedge aclk) begin
+    aclk_cycle++;
+    aclk_rise = $realtime;
+    if ((fabric_hold || !aresetn) && (m_axi_arvalid || m_axi_rready)) begin
+      fail($sformatf("arvalid %b rready %b before the fabric side left reset (aresetn %b)", m_axi_arvalid, m_axi_rready, aresetn));
+    end
+    if (!aresetn) begin
+      fabric_hold = 1'b1;
+    end else if (fabric_sync == 2'b11) begin
+      fabric_hold = 1'b0;
+    end
+    fabric_sync = {fabric_sync[0], aresetn};
 
     if (!aresetn) begin
-      if (m_axi_arvalid || m_axi_rready) begin
-        fail($sformatf("arvalid %b rready %b while aresetn is low", m_axi_arvalid, m_axi_rready));
-      end
       if (fabric_jump_done != fabric_jump_request) begin
         request_index = fabric_target;
         fabric_jump_done = fabric_jump_request;
@@ -503,7 +580,7 @@ module t2_demap_tb;
     end else begin
       address_channel();
       data_channel();
-      if (core_recovering && rst_n && outstanding == 0) begin
+      if (core_recovering && core_exited && outstanding == 0) begin
         core_recovering = 1'b0;
       end
     end
@@ -514,10 +591,15 @@ module t2_demap_tb;
     if (m_axi_arvalid && !address_active) begin
       address_active = 1'b1;
       address_rise = $realtime;
-      if (!core_history_aclk[0] && !core_history_aclk[1] && !core_history_aclk[2]) begin
-        fail("burst requested during core reset");
-      end else if (core_recovering && $realtime > core_fall + 4 * aclk_period_ns * 1ns) begin
-        fail($sformatf("burst requested after a core reset with %0d bursts still outstanding", outstanding));
+
+      // Bursts raised before the core side left reset belong to the blocks before it. The
+      // first one after must wait until every earlier burst has returned.
+      if (burst_switch_pending && address_rise >= core_switch_time) begin
+        burst_switch_pending = 1'b0;
+        request_index = core_target;
+        if (outstanding > 0) begin
+          fail($sformatf("burst requested after a core reset with %0d bursts still outstanding", outstanding));
+        end
       end
     end
 
@@ -540,11 +622,6 @@ module t2_demap_tb;
         $display("BENCH TRACE %0.3f ns: burst %08h len %0d, request %0d", $realtime / 1ns, m_axi_araddr, m_axi_arlen, request_index);
       end
 
-      // bursts issued after the core reset belong to the blocks sent after it
-      if (core_switch && address_rise > core_fall + 4 * aclk_period_ns * 1ns) begin
-        request_index = core_target;
-        core_switch = 1'b0;
-      end
       check_burst();
     end
   endtask
@@ -607,8 +684,8 @@ module t2_demap_tb;
 
   task automatic data_channel();
     int block;
-    if (core_history_aclk[2:0] == 3'b000 && fabric_history[2:0] == 3'b111 && m_axi_rvalid && !m_axi_rready) begin
-      fail("rready low for an outstanding burst during core reset");
+    if (core_recovering && core_exited && m_axi_rvalid && !m_axi_rready) begin
+      fail("rready low for a burst left outstanding by a core reset");
     end
     if (m_axi_rvalid && m_axi_rready) begin
       stall = 0;
@@ -669,7 +746,7 @@ module t2_demap_tb;
     jitter_ns = int'(data[63:48]);
   endtask
 
-  task automatic core_reset(input logic [63:0] data);
+  task automatic wait_outstanding();
     int waited;
     waited = 0;
     while (outstanding < 2 && waited < 20000) begin
@@ -679,34 +756,114 @@ module t2_demap_tb;
     if (outstanding < 2) begin
       fail("core reset: fewer than two bursts outstanding");
     end
-    $display("BENCH INFO %0.3f ns: rst_n low at LLR beat %0d, request %0d, %0d bursts outstanding",
-             $realtime / 1ns, beat_index, request_index, outstanding);
-    core_target = int'(data[47:24]);
-    rst_n = 1'b0;
-    repeat (int'(data[63:48])) @(negedge clk);
-    llr_jump_target = int'(data[23:0]);
-    llr_jump_request++;
-    rst_n = 1'b1;
   endtask
 
-  task automatic fabric_reset(input logic [63:0] data);
+  task automatic start_core_reset(input logic [63:0] data, input string length);
+    $display("BENCH INFO %0.3f ns: rst_n low for %s at LLR beat %0d, request %0d, %0d bursts outstanding",
+             $realtime / 1ns, length, beat_index, request_index, outstanding);
+    llr_jump_target = int'(data[23:0]);
+    core_target = int'(data[47:24]);
+    core_exited = 1'b0;
+    core_recovering = 1'b1;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic arm_core_switch();
+    core_switch_commands = commands_taken;
+    core_switch_pending = 1'b1;
+  endtask
+
+  task automatic core_reset(input logic [63:0] data);
+    wait_outstanding();
+    start_core_reset(data, $sformatf("%0d clk cycles", int'(data[63:48])));
+    repeat (int'(data[63:48])) @(negedge clk);
+    rst_n = 1'b1;
+    arm_core_switch();
+  endtask
+
+  // pulse shape
+  realtime pulse_start;
+  int clk_edges;
+  int aclk_edges;
+
+  task automatic check_pulse(input string pin, input int clk_count, input int aclk_count, input int clk_wanted, input int aclk_wanted);
+    $display("BENCH INFO %0.3f ns: %s high again after %0.3f ns, over %0d clk and %0d aclk rising edges",
+             $realtime / 1ns, pin, ($realtime - pulse_start) / 1ns, clk_count, aclk_count);
+    if (clk_count != clk_wanted || aclk_count != aclk_wanted) begin
+      fail($sformatf("%s pulse held %0d clk and %0d aclk edges, not %0d and %0d", pin, clk_count, aclk_count, clk_wanted, aclk_wanted));
+    end
+  endtask
+
+  // The pulse starts just after an aclk edge that closely follows a clk edge, and ends just
+  // after the next clk edge. It lasts almost a clk period, holds one clk edge and no aclk edge.
+  task automatic core_pulse(input logic [63:0] data);
+    wait_outstanding();
+    do begin
+      @(posedge aclk);
+    end while ($realtime - clk_rise > PULSE_PHASE_NS * 1ns);
+    #1ps;
+    start_core_reset(data, "one clk edge");
+    pulse_start = $realtime;
+    clk_edges = clk_cycle;
+    aclk_edges = aclk_cycle;
+    @(posedge clk);
+    #1ps;
+    rst_n = 1'b1;
+    check_pulse("rst_n", clk_cycle - clk_edges, aclk_cycle - aclk_edges, 1, 0);
+
+    // A word taken before the reset reaches the core side would be lost with the queue, so
+    // the next one waits until outputs launched in reset have been seen.
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    arm_core_switch();
+  endtask
+
+  task automatic start_fabric_reset(input logic [63:0] data, input string length);
     int cut;
     cut = int'(data[47:24]);
-    @(negedge aclk);
     if (cut != NO_BLOCK) begin
       if (requested[cut] <= PREFETCH_BEATS || returned[cut] >= block_request_count[cut]) begin
         fail($sformatf("aresetn: block %0d is not filling (%0d of %0d beats requested, %0d returned)",
                        cut, requested[cut], block_request_count[cut], returned[cut]));
       end
     end
-    $display("BENCH INFO %0.3f ns: aresetn low at LLR beat %0d, request %0d, %0d bursts outstanding",
-             $realtime / 1ns, beat_index, request_index, outstanding);
+    $display("BENCH INFO %0.3f ns: aresetn low for %s at LLR beat %0d, request %0d, %0d bursts outstanding",
+             $realtime / 1ns, length, beat_index, request_index, outstanding);
     fabric_target = int'(data[23:0]);
     fabric_jump_request++;
     aresetn = 1'b0;
+  endtask
+
+  task automatic fabric_reset(input logic [63:0] data);
+    @(negedge aclk);
+    start_fabric_reset(data, $sformatf("%0d aclk cycles", int'(data[63:48])));
     repeat (int'(data[63:48])) @(negedge aclk);
     aresetn = 1'b1;
     @(negedge clk);
+  endtask
+
+  // The pulse starts just after a clk edge that has an aclk edge before the next one, and
+  // ends just before that next clk edge, so it holds one aclk edge and no clk edge.
+  task automatic fabric_pulse(input logic [63:0] data);
+    do begin
+      @(posedge clk);
+      #1ps;
+    end while (aclk_rise + aclk_period_ns * 1ns > clk_rise + (clk_period_ns - 0.01) * 1ns);
+    start_fabric_reset(data, "one aclk edge");
+    pulse_start = $realtime;
+    clk_edges = clk_cycle;
+    aclk_edges = aclk_cycle;
+    @(posedge aclk);
+    #(clk_rise + (clk_period_ns - 0.002) * 1ns - $realtime);
+    aresetn = 1'b1;
+    check_pulse("aresetn", clk_cycle - clk_edges, aclk_cycle - aclk_edges, 0, 1);
+    @(negedge clk);
+  endtask
+
+  task automatic expect_draining(input int block);
+    if (beat_index <= block_beat_start[block] || beat_index >= block_beat_start[block] + block_beat_count[block]) begin
+      fail($sformatf("block %0d is not draining at LLR beat %0d", block, beat_index));
+    end
   endtask
 
   // The figure counts the cells of every block after the first over the clk cycles from the
@@ -775,6 +932,9 @@ module t2_demap_tb;
         end
         OP_CORE_RESET: core_reset(data);
         OP_FABRIC_RESET: fabric_reset(data);
+        OP_CORE_PULSE: core_pulse(data);
+        OP_FABRIC_PULSE: fabric_pulse(data);
+        OP_EXPECT_DRAINING: expect_draining(int'(data[23:0]));
         OP_FIGURE: report_figure(data);
         default: fail($sformatf("unknown script operation %02h at line %0d", code, pc));
       endcase

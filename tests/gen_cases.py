@@ -27,6 +27,9 @@ OP_FABRIC_RESET = 0x07
 OP_TOTALS = 0x08
 OP_FIGURE = 0x09
 OP_WAIT_REQUESTED = 0x0A
+OP_CORE_PULSE = 0x0B
+OP_FABRIC_PULSE = 0x0C
+OP_EXPECT_DRAINING = 0x0D
 
 NO_BLOCK = 0xFFFFFF
 PREFETCH_BEATS = 16
@@ -98,6 +101,16 @@ class Case:
 
     def fabric_reset(self, refetch_block, cut_block, cycles):
         self.op(OP_FABRIC_RESET, self.blocks[refetch_block]["ar_start"] | (cut_block << 24) | (cycles << 48))
+
+    def core_pulse(self):
+        self.op(OP_CORE_PULSE, len(self.llr) | (len(self.ar) << 24))
+        self.table.clear()
+
+    def fabric_pulse(self, refetch_block, cut_block):
+        self.op(OP_FABRIC_PULSE, self.blocks[refetch_block]["ar_start"] | (cut_block << 24))
+
+    def expect_draining(self, block):
+        self.op(OP_EXPECT_DRAINING, block)
 
     def figure(self, first_block, last_block):
         cells = sum(self.blocks[b]["cells"] for b in range(first_block + 1, last_block + 1))
@@ -425,7 +438,18 @@ def core_reset(seed):
     case.config(1, 3, True, False, 255, 0x60020000)
     case.config(4, 1, False, False, 16, 0x60030000)
     case.block(1, 6, 0)
-    case.block(4, 7, 9)
+    filling = case.block(4, 7, 9)
+    case.block(1, 8, 2025)
+
+    # rst_n low over one clk edge in the middle of a fill acts as a whole core reset
+    case.wait_returned(filling, 300)
+    case.core_pulse()
+    case.block(4, 9, 0)
+    case.block(1, 10, 0)
+    case.block(28, 11, 0)
+    case.config(4, 2, False, False, 40, 0x60040000)
+    case.block(4, 12, 5)
+    case.block(31, 13, 0)
     return case
 
 
@@ -450,6 +474,32 @@ def fabric_reset(seed):
     case.wait_returned(filling, 400)
     case.fabric_reset(refetched, filling, 16)
     case.block(8, 14, 17)
+
+    # The next block's first beats have returned and wait in the crossing FIFO while the block
+    # before drains. They are dropped and fetched again.
+    draining = case.block(5, 15, 4050)
+    queued = case.block(6, 16, 8100)
+    case.wait_beats(case.blocks[draining]["llr_start"] + 10)
+    case.wait_returned(queued, PREFETCH_BEATS)
+    case.expect_draining(draining)
+    case.fabric_reset(queued, NO_BLOCK, 16)
+    case.block(8, 17, 2717)
+    return case
+
+
+def fabric_pulse(seed):
+    # aresetn low over one aclk edge and no clk edge in the middle of a fill
+    case = Case("fabric_pulse", seed)
+    case.setup(latency_ns=150, jitter_ns=100)
+    case.config(11, 2, True, False, 45, 0x74000000)
+    case.config(12, 1, False, False, 25, 0x74010000)
+    case.block(11, 20, 0)
+    filling = case.block(12, 21, 3, cut=True)
+    refetched = case.block(11, 22, 2700)
+    case.block(12, 23, 4053)
+    case.wait_returned(filling, 300)
+    case.fabric_pulse(refetched, filling)
+    case.block(11, 24, 5400)
     return case
 
 
@@ -461,6 +511,7 @@ RUNS = {
     "shared_beats": shared_beats,
     "core_reset": core_reset,
     "fabric_reset": fabric_reset,
+    "fabric_pulse": fabric_pulse,
 }
 
 

@@ -15,8 +15,9 @@ root, with `+test=<run>`. It reads the five files of that run with `$readmemh`.
 | `long_blocks` | 64K blocks of QPSK, 16-QAM and 64-QAM, which use the 15- and 14-bit permutations, with shifts of 0 and N_cells-1, then a 64-QAM block whose first cell is the last of its beat, queued behind the one before so that its first beats are already fetched when its fill starts |
 | `backpressure` | random `llr_ready`, `arready` and `rvalid`, random DRAM latency and gaps between command words, on every constellation, then a sink that slows down and stops so that the first point of a rotated block waits at the demapper behind the last point of the block before |
 | `shared_beats` | 2,025-cell blocks at consecutive offsets sharing beats, an error response on one beat, unconfigured and out-of-range channels, ignored words, a block that wraps at the top of the address space, and configuration packets against queued and draining blocks of their channel |
-| `core_reset` | `rst_n` alone with bursts outstanding, a descriptor offered in the first cycle after it (its channel is unconfigured again), then new blocks |
-| `fabric_reset` | `aresetn` alone while a block drains (the queued block fetches again), then while a block fills (that block leaves as zero LLRs with the error flag), each followed by a command word in the first cycle after it |
+| `core_reset` | `rst_n` alone with bursts outstanding, a descriptor offered in the first cycle after it (its channel is unconfigured again), then new blocks, then `rst_n` low over a single `clk` edge and no `aclk` edge in the middle of a fill, followed by descriptors for channels configured before it, for channels 28 and 31, and new blocks |
+| `fabric_reset` | `aresetn` alone while a block drains (the queued block fetches again), then while a block fills (that block leaves as zero LLRs with the error flag), each followed by a command word in the first cycle after it, then while a block drains with the first 16 beats of the next block already returned |
+| `fabric_pulse` | `aresetn` low for 0.94 ns over a single `aclk` edge and no `clk` edge in the middle of a fill: the filling block leaves as zero LLRs with the error flag and the queued blocks fetch again |
 
 Besides the LLR beats and the DRAM requests themselves, the testbench checks two
 timing rules. When a block read from the banks sends its first LLR beat, at most
@@ -25,6 +26,20 @@ to its first 16 beats while the first one drains. A block queued while
 `llr_ready` is always high must also leave at the demapper's pace, so the time
 from its first to its last beat may be at most N_cells cycles (three times that
 for 256-QAM) plus 64.
+
+The reset checks follow the pins. Each pin passes a two-flop synchronizer in its own
+domain. `cmd_ready` and `llr_valid` must therefore be low as launched by every `clk` edge from
+the second one after `rst_n` falls up to the second one that sees it high again.
+`m_axi_arvalid` and `m_axi_rready` must be low whenever `aresetn` is low and, once an `aclk`
+edge has seen it low, until the second `aclk` edge that sees it high again. The bench checks
+this at every `aclk` edge and at every rise of either signal. The handshakes between the
+domains may hold a side in reset for up to 25 ns after either pin rises, so during that time
+a command word may wait for `cmd_ready`, and after `rst_n` an LLR beat may be withdrawn.
+After it `cmd_ready` must be high, unless four words have been taken since the reset. Blocks
+sent before a core reset may still deliver beats and raise bursts until the core side takes
+its first command word after it (or 25 ns after the pin rises). The first burst after that
+point may only be raised once every earlier burst has returned, and `m_axi_rready` must be
+high for their beats.
 
 An optional `+seed=<n>` changes the random handshakes of the run, and `+period_ns=<ns>` sets the `clk` period (0.943 ns by default). `aclk` runs at 1.25 ns. With `+verbose` the testbench also prints every command word taken, every burst and the first and last beat of every block.
 
@@ -55,4 +70,7 @@ operations are listed below.
 | 07 | pulse `aresetn` | first request of the next block to fetch [23:0], block that must be filling or FFFFFF [47:24], `aclk` cycles low [63:48] |
 | 09 | print the throughput figure | first block [15:0], last block [31:16], cells in between [63:32] |
 | 0a | wait for DRAM beat requests of a block | block [23:0], count [47:24] |
+| 0b | pulse `rst_n` over one `clk` edge once two bursts are outstanding | as for 06, without the length |
+| 0c | pulse `aresetn` over one `aclk` edge and no `clk` edge | as for 07, without the length |
+| 0d | check that a block is draining (its first LLR beat out, its last not) | block [23:0] |
 | 00 | end of script | |
