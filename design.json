@@ -71,7 +71,8 @@
       "+test=shared_beats",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=fabric_pulse"
+      "+test=fabric_pulse",
+      "+test=gather"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,7 +25,7 @@ module t2_demap_tb;
   localparam logic [7:0] OP_WAIT_REQUESTED = 8'h0A;
   localparam logic [7:0] OP_CORE_PULSE = 8'h0B;
   localparam logic [7:0] OP_FABRIC_PULSE = 8'h0C;
-  localparam logic [7:0] OP_EXPECT_DRAINING = 8'h0D;
+  localparam logic [7:0] OP_EXPECT_BEATS = 8'h0D;
 
   // a clk edge at most this long before the aclk edge that starts a one-edge rst_n pulse
   localparam real PULSE_PHASE_NS = 0.1;
@@ -860,9 +860,9 @@ module t2_demap_tb;
     @(negedge clk);
   endtask
 
-  task automatic expect_draining(input int block);
-    if (beat_index <= block_beat_start[block] || beat_index >= block_beat_start[block] + block_beat_count[block]) begin
-      fail($sformatf("block %0d is not draining at LLR beat %0d", block, beat_index));
+  task automatic expect_beats(input int low, input int high);
+    if (beat_index < low || beat_index >= high) begin
+      fail($sformatf("%0d LLR beats out at script line %0d, %0d to %0d expected", beat_index, script_line, low, high - 1));
     end
   endtask
 
@@ -889,6 +889,8 @@ module t2_demap_tb;
 
   // The script drives the ports on falling edges. Verilator lets a process woken by a rising
   // edge update an input before the design samples it, so driving there would race.
+  int script_line;
+
   initial begin : run_script
     logic [7:0] code;
     logic [63:0] data;
@@ -912,6 +914,7 @@ module t2_demap_tb;
     rst_n = 1'b1;
 
     for (int pc = 1; pc < MAX_OPS && !run_over; pc++) begin
+      script_line = pc;
       code = script[pc][71:64];
       data = script[pc][63:0];
       if (code == OP_END) begin
@@ -934,7 +937,7 @@ module t2_demap_tb;
         OP_FABRIC_RESET: fabric_reset(data);
         OP_CORE_PULSE: core_pulse(data);
         OP_FABRIC_PULSE: fabric_pulse(data);
-        OP_EXPECT_DRAINING: expect_draining(int'(data[23:0]));
+        OP_EXPECT_BEATS: expect_beats(int'(data[23:0]), int'(data[47:24]));
         OP_FIGURE: report_figure(data);
         default: fail($sformatf("unknown script operation %02h at line %0d", code, pc));
       endcase

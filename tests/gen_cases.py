@@ -29,7 +29,7 @@ OP_FIGURE = 0x09
 OP_WAIT_REQUESTED = 0x0A
 OP_CORE_PULSE = 0x0B
 OP_FABRIC_PULSE = 0x0C
-OP_EXPECT_DRAINING = 0x0D
+OP_EXPECT_BEATS = 0x0D
 
 NO_BLOCK = 0xFFFFFF
 PREFETCH_BEATS = 16
@@ -43,9 +43,80 @@ SPAN_ALLOWANCE = 64
 # noise scales that keep most LLRs below the clamp
 SCALES = {0: (2, 10), 1: (6, 30), 2: (15, 80), 3: (30, 160)}
 
+ORDER_BIT = 44
+SCATTER = 0
+GATHER = 1
+
+# Feedback taps of R'_(i-1) for each N_d, from the cell interleaver of ETSI EN 302 755
+# (Bit-interleaved coding and modulation, Cell Interleaver), as listed in doc/interface.rst.
+INTERLEAVER_TAPS = {
+    11: (0, 3),
+    12: (0, 2),
+    13: (0, 1, 4, 6),
+    14: (0, 1, 4, 5, 9, 11),
+    15: (0, 1, 2, 12),
+}
+
 
 def cell_word(sample_i, sample_q, csi):
     return (sample_i & 0xFFF) | ((sample_q & 0xFFF) << 12) | ((csi & 0xFF) << 24)
+
+
+def config_word(channel, constellation_code, rotated, fec64k, scale, base, order):
+    return model.config_word(channel, constellation_code, rotated, fec64k, scale, base) | (order << ORDER_BIT)
+
+
+# Transmitter side of the cell interleaver, kept apart from the model so that the gather
+# order is checked against the standard and not against the model's own permutation.
+
+def interleaver_addresses(cells, shift):
+    """L_r(q) for q = 0 to cells-1."""
+    width = (cells - 1).bit_length()
+    taps = INTERLEAVER_TAPS[width]
+    register = [0] * (width - 1)  # R'_i, index n holds bit n
+    basic = []
+    for i in range(1 << width):
+        if i == 2:
+            register = [1] + [0] * (width - 2)
+        elif i > 2:
+            new_bit = 0
+            for tap in taps:
+                new_bit ^= register[tap]
+            register = register[1:] + [new_bit]
+        value = (i % 2) << (width - 1)
+        for position, bit in enumerate(register):
+            value |= bit << position
+        if value < cells:
+            basic.append(value)
+    if sorted(basic) != list(range(cells)):
+        raise ValueError(f"cell interleaver of {cells} cells is not a permutation")
+    return [(value + shift) % cells for value in basic]
+
+
+def transmit(intended, shift):
+    """g[L_r(q)] = d[q]: the cells as the transmitter sends them, in DRAM order."""
+    sent = [None] * len(intended)
+    for q, address in enumerate(interleaver_addresses(len(intended), shift)):
+        sent[address] = intended[q]
+    return sent
+
+
+def points_of(samples, rotated):
+    if not rotated:
+        return [(i7, weight, q7, weight) for i7, q7, weight in samples]
+    count = len(samples)
+    return [(samples[i][0], samples[i][2], samples[(i + 1) % count][1], samples[(i + 1) % count][2]) for i in range(count)]
+
+
+def llr_beats(llrs, channel, frame, error):
+    count = len(llrs) // model.LLRS_PER_BEAT
+    beats = []
+    for n in range(count):
+        data = 0
+        for lane in range(model.LLRS_PER_BEAT):
+            data |= (llrs[8 * n + lane] & 0x3F) << (6 * lane)
+        beats.append((data, model.llr_tag(channel, frame, n == 0, n == count - 1, error)))
+    return beats
 
 
 class Case:
@@ -109,8 +180,17 @@ class Case:
     def fabric_pulse(self, refetch_block, cut_block):
         self.op(OP_FABRIC_PULSE, self.blocks[refetch_block]["ar_start"] | (cut_block << 24))
 
+    def expect_beats(self, low, high):
+        self.op(OP_EXPECT_BEATS, low | (high << 24))
+
     def expect_draining(self, block):
-        self.op(OP_EXPECT_DRAINING, block)
+        # its first beat is out and its last is not
+        self.expect_beats(self.blocks[block]["llr_start"] + 1, self.end_of(block))
+
+    def expect_queued(self, block):
+        # The block before has sent at most its first beat, so its drain is far from over
+        # and this block cannot have started to fill.
+        self.expect_beats(0, self.blocks[block - 1]["llr_start"] + 2)
 
     def figure(self, first_block, last_block):
         cells = sum(self.blocks[b]["cells"] for b in range(first_block + 1, last_block + 1))
@@ -118,8 +198,8 @@ class Case:
 
     # configuration
 
-    def config(self, channel, constellation_code, rotated, fec64k, scale, base):
-        self.command(model.config_word(channel, constellation_code, rotated, fec64k, scale, base))
+    def config(self, channel, constellation_code, rotated, fec64k, scale, base, order=SCATTER):
+        self.command(config_word(channel, constellation_code, rotated, fec64k, scale, base, order))
         if channel < model.NUM_CHANNELS:
             self.table[channel] = {
                 "constellation": constellation_code,
@@ -127,6 +207,7 @@ class Case:
                 "fec64k": bool(fec64k),
                 "scale": scale,
                 "base": base,
+                "order": order,
             }
 
     def ignored_word(self, kind):
@@ -208,6 +289,44 @@ class Case:
                     if address in fresh:
                         self.erase(address)
 
+    def erased(self, word):
+        return (word & 0xFFFFFF) | (self.rng.randint(0, 3) << 24)
+
+    def gather_fill(self, config, offset, shift, erase_rate, erase_pairs):
+        """Draws the intended cells d in order, stores the transmitted g and returns the expected beats' LLRs."""
+        cells = model.n_cells(config["constellation"], config["fec64k"])
+        addresses = [self.cell_address(config, offset, k) for k in range(cells)]
+        if self.owned.intersection(addresses):
+            raise ValueError(f"{self.name}: a gather block must not share cells with another block")
+
+        intended = [self.cell(config) for _ in range(cells)]
+        for q in range(cells):
+            if self.rng.random() < erase_rate:
+                intended[q] = self.erased(intended[q])
+        if erase_pairs:
+            for start in [cells - 1] + [self.rng.randrange(cells - 1) for _ in range(erase_pairs - 1)]:
+                for q in (start, (start + 1) % cells):
+                    intended[q] = self.erased(intended[q])
+
+        for address, word in zip(addresses, transmit(intended, shift)):
+            self.write_cell(address, word)
+            self.owned.add(address)
+
+        # a cell of a beat answered with an error is erased wherever it lands in d
+        sent_from = interleaver_addresses(cells, shift)
+        samples = []
+        error = False
+        for q, word in enumerate(intended):
+            if self.beat_of(addresses[sent_from[q]]) in self.error_beats:
+                samples.append((0, 0, 0))
+                error = True
+            else:
+                samples.append(model.requantize(word))
+        llrs = []
+        for point in points_of(samples, config["rotated"]):
+            llrs += model.demap(config["constellation"], config["rotated"], config["scale"], point)
+        return llrs, error
+
     # blocks
 
     def block(self, channel, frame, offset, shift=None, erase_rate=0.0, erase_pairs=0, cut=False):
@@ -217,7 +336,10 @@ class Case:
             cells = model.n_cells(config["constellation"], config["fec64k"])
             if shift is None:
                 shift = self.rng.randrange(cells)
-            self.fill(config, offset, shift, erase_rate, erase_pairs)
+            if config["order"] == GATHER:
+                gathered_llrs, gathered_error = self.gather_fill(config, offset, shift, erase_rate, erase_pairs)
+            else:
+                self.fill(config, offset, shift, erase_rate, erase_pairs)
             addresses = model.beat_address_list(config, offset)
         else:
             cells = 0
@@ -227,6 +349,8 @@ class Case:
 
         if cut:
             beats = model.aborted_beats(config, channel, frame)
+        elif config is not None and config["order"] == GATHER:
+            beats = llr_beats(gathered_llrs, channel, frame, gathered_error)
         else:
             beats = model.block_beats(config, channel, frame, offset, shift, self.read_cell, frozenset(self.error_beats))
 
@@ -503,6 +627,40 @@ def fabric_pulse(seed):
     return case
 
 
+def gather(seed):
+    # channels in gather order, fed with blocks that the standard's transmitter interleaved
+    case = Case("gather", seed)
+    case.setup(latency_ns=60, jitter_ns=60)
+    channel = 0
+    for code in range(4):
+        for rotated in (False, True):
+            base = 0x90000000 + 0x8000 * channel + 4 * rotated
+            case.config(channel, code, rotated, False, case.rng.randint(*SCALES[code]), base, order=GATHER)
+            cells = model.n_cells(code, False)
+            shift = cells - 1 if channel == 1 else None
+            case.block(channel, 32 + channel, channel, shift=shift, erase_rate=0.02, erase_pairs=6 if rotated else 0)
+            channel += 1
+
+    # an error response inside a rotated block, then the 15-bit interleaver of a 64K block
+    case.config(8, 0, True, True, case.rng.randint(*SCALES[0]), 0x90040000, order=GATHER)
+    case.error_beats.add(case.beat_of(case.cell_address(case.table[8], 0, 20000)))
+    long_block = case.block(8, 40, 0, erase_rate=0.01, erase_pairs=4)
+
+    # packets that switch the order of a channel with a block queued behind the long one
+    case.config(9, 2, True, False, 45, 0x90060000, order=GATHER)
+    case.config(10, 1, False, False, 20, 0x90068000, order=SCATTER)
+    case.block(9, 41, 0, erase_rate=0.01, erase_pairs=2)
+    case.block(10, 42, 0)
+    case.config(9, 2, True, False, 45, 0x90060000, order=SCATTER)
+    case.config(10, 1, False, False, 20, 0x90068000, order=GATHER)
+    case.expect_queued(long_block + 1)
+    case.block(9, 43, 2700)
+    case.block(10, 44, 4050)
+    if case.blocks[long_block]["cells"] != 32400:
+        raise ValueError("gather: the long block is not a 64K block")
+    return case
+
+
 RUNS = {
     "workload": workload,
     "constellations": constellations,
@@ -512,6 +670,7 @@ RUNS = {
     "core_reset": core_reset,
     "fabric_reset": fabric_reset,
     "fabric_pulse": fabric_pulse,
+    "gather": gather,
 }
 
 

@@ -18,6 +18,7 @@ root, with `+test=<run>`. It reads the five files of that run with `$readmemh`.
 | `core_reset` | `rst_n` alone with bursts outstanding, a descriptor offered in the first cycle after it (its channel is unconfigured again), then new blocks, then `rst_n` low over a single `clk` edge and no `aclk` edge in the middle of a fill, followed by descriptors for channels configured before it, for channels 28 and 31, and new blocks |
 | `fabric_reset` | `aresetn` alone while a block drains (the queued block fetches again), then while a block fills (that block leaves as zero LLRs with the error flag), each followed by a command word in the first cycle after it, then while a block drains with the first 16 beats of the next block already returned |
 | `fabric_pulse` | `aresetn` low for 0.94 ns over a single `aclk` edge and no `clk` edge in the middle of a fill: the filling block leaves as zero LLRs with the error flag and the queued blocks fetch again |
+| `gather` | channels in gather order (`order` = 1) with blocks interleaved by the standard's transmitter, g[L_r(q)] = d[q], so that the LLRs leave in the order of d: every constellation with and without rotation on 16K blocks, a 64K QPSK block (15-bit interleaver), random shifts and one of N_cells-1, erased cells and points, an error response, and packets that switch the order of a channel while one of its blocks is queued |
 
 Besides the LLR beats and the DRAM requests themselves, the testbench checks two
 timing rules. When a block read from the banks sends its first LLR beat, at most
@@ -72,5 +73,5 @@ operations are listed below.
 | 0a | wait for DRAM beat requests of a block | block [23:0], count [47:24] |
 | 0b | pulse `rst_n` over one `clk` edge once two bursts are outstanding | as for 06, without the length |
 | 0c | pulse `aresetn` over one `aclk` edge and no `clk` edge | as for 07, without the length |
-| 0d | check that a block is draining (its first LLR beat out, its last not) | block [23:0] |
+| 0d | check the number of LLR beats out, for example that a block is draining or still queued | least [23:0], one more than the most [47:24] |
 | 00 | end of script | |
