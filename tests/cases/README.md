@@ -15,9 +15,9 @@ root, with `+test=<run>`. It reads the five files of that run with `$readmemh`.
 | `long_blocks` | 64K blocks of QPSK, 16-QAM and 64-QAM, which use the 15- and 14-bit permutations, with shifts of 0 and N_cells-1, then a 64-QAM block whose first cell is the last of its beat, queued behind the one before so that its first beats are already fetched when its fill starts |
 | `backpressure` | random `llr_ready`, `arready` and `rvalid`, random DRAM latency and gaps between command words, on every constellation, then a sink that slows down and stops so that the first point of a rotated block waits at the demapper behind the last point of the block before |
 | `shared_beats` | 2,025-cell blocks at consecutive offsets sharing beats, an error response on one beat, unconfigured and out-of-range channels, ignored words, a block that wraps at the top of the address space, and configuration packets against queued and draining blocks of their channel |
-| `core_reset` | `rst_n` alone with bursts outstanding, a descriptor offered in the first cycle after it (its channel is unconfigured again), then new blocks, then `rst_n` low over a single `clk` edge and no `aclk` edge in the middle of a fill, followed by descriptors for channels configured before it, for channels 28 and 31, and new blocks |
+| `core_reset` | `rst_n` alone with bursts outstanding, a descriptor offered in the first cycle after it (its channel is unconfigured again), then new blocks, then `rst_n` low for just under a `clk` period, over a single `clk` edge and no `aclk` edge, in the middle of a fill, followed by descriptors for channels configured before it, for channels 28 and 31, and new blocks |
 | `fabric_reset` | `aresetn` alone while a block drains (the queued block fetches again), then while a block fills (that block leaves as zero LLRs with the error flag), each followed by a command word in the first cycle after it, then while a block drains with the first 16 beats of the next block already returned |
-| `fabric_pulse` | `aresetn` low for 0.94 ns over a single `aclk` edge and no `clk` edge in the middle of a fill: the filling block leaves as zero LLRs with the error flag and the queued blocks fetch again |
+| `fabric_pulse` | `aresetn` low for just under a `clk` period, over a single `aclk` edge and no `clk` edge, in the middle of a fill: the filling block leaves as zero LLRs with the error flag and the queued blocks fetch again |
 | `gather` | channels in gather order (`order` = 1) with blocks interleaved by the standard's transmitter, g[L_r(q)] = d[q], so that the LLRs leave in the order of d: every constellation with and without rotation on 16K blocks, a 64K QPSK block (15-bit interleaver), random shifts and one of N_cells-1, erased cells and points, an error response, and packets that switch the order of a channel while one of its blocks is queued |
 
 Besides the LLR beats and the DRAM requests themselves, the testbench checks two
