@@ -70,7 +70,9 @@
       "+test=backpressure",
       "+test=shared_beats",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=fabric_pulse",
+      "+test=gather"
     ]
   },
   "spec": "doc/interface.rst",
