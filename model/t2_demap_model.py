@@ -14,6 +14,10 @@ FEC_BITS = {False: 16200, True: 64800}
 CMD_CONFIG = 0b01
 CMD_BLOCK = 0b10
 
+# cell order of the configuration packet, bit 44
+ORDER_SCATTER = 0
+ORDER_GATHER = 1
+
 SAMPLE_LIMIT = 63
 WEIGHT_LIMIT = 31
 LLR_LIMIT = 31
@@ -106,11 +110,20 @@ def permutation(n_cells, shift):
     return [(address + shift) % n_cells for address in _basic_permutation(n_cells)]
 
 
-def drained(cells, shift):
-    order = [None] * len(cells)
-    for k, address in enumerate(permutation(len(cells), shift)):
-        order[address] = cells[k]
-    return order
+def drained(cells, shift, order=ORDER_SCATTER):
+    """Cells as they leave the banks.
+
+    Scatter order writes cell k at L_r(k) and reads in address order, so
+    c[L_r(k)] = d[k]. Gather order writes cell k at k and reads cell q from
+    L_r(q), so c[q] = d[L_r(q)].
+    """
+    addresses = permutation(len(cells), shift)
+    if order == ORDER_GATHER:
+        return [cells[address] for address in addresses]
+    result = [None] * len(cells)
+    for k, address in enumerate(addresses):
+        result[address] = cells[k]
+    return result
 
 
 # pairing and demapping
@@ -168,13 +181,14 @@ def demap_exhaustive(constellation, rotated, scale, point):
 
 # command words
 
-def config_word(channel, constellation, rotated, fec64k, scale, base):
+def config_word(channel, constellation, rotated, fec64k, scale, base, order=ORDER_SCATTER):
     word = CMD_CONFIG << 62
     word |= _field(channel, 5, "channel") << 57
     word |= _field(constellation, 2, "constellation") << 55
     word |= _field(rotated, 1, "rotated") << 54
     word |= _field(fec64k, 1, "fec64k") << 53
     word |= _field(scale, 8, "scale") << 45
+    word |= _field(order, 1, "order") << 44
     word |= _field(base, 32, "base")
     return word
 
@@ -229,12 +243,19 @@ def beat_address_list(channel_config, offset):
 
 
 def block_beats(channel_config, channel, frame, offset, shift, read_cell, erased_beats=frozenset()):
+    """LLR beats of one block, as (llr_data, llr_tag) pairs.
+
+    channel_config is the channel's table entry as a dict with constellation,
+    rotated, fec64k, scale and base, and optionally order (scatter if absent),
+    or None for an unconfigured channel.
+    """
     if not _configured(channel_config, channel):
         return [(0, llr_tag(channel, frame, True, True, True))]
 
     constellation = channel_config["constellation"]
     rotated = bool(channel_config["rotated"])
     scale = channel_config["scale"]
+    order = channel_config.get("order", ORDER_SCATTER)
     cells_count = n_cells(constellation, channel_config["fec64k"])
 
     # fetch and requantize
@@ -249,8 +270,8 @@ def block_beats(channel_config, channel, frame, offset, shift, read_cell, erased
         else:
             cells.append(requantize(read_cell(address)))
 
-    # scatter, drain, pair and demap
-    points = pair(drained(cells, shift), rotated)
+    # write, drain in the channel's order, pair and demap
+    points = pair(drained(cells, shift, order), rotated)
     llrs = []
     for sample in points:
         llrs += demap(constellation, rotated, scale, sample)

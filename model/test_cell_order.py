@@ -1,6 +1,7 @@
 """Cell order of the block against the transmitter relation of the standard."""
 
 import pathlib
+import random
 import sys
 import unittest
 
@@ -55,6 +56,109 @@ class CellOrder(unittest.TestCase):
         print("A block sent as g(L_r(q)) = d(q) leaves the block as c[L_r(L_r(q))] = d(q), not in its")
         print("original order. Reads at L_r(q), or writes at the inverse address, return d in order.")
         print("\n".join(lines))
+
+
+
+# Cell interleaver of ETSI EN 302 755, Bit-interleaved coding and modulation,
+# Cell Interleaver, written from the standard's text and kept apart from the
+# model: the feedback bit R'_i[N_d - 2] for each N_d, as the list of bits of
+# R'_(i-1) that are added modulo 2.
+STANDARD_FEEDBACK = {
+    11: [0, 3],
+    12: [0, 2],
+    13: [0, 1, 4, 6],
+    14: [0, 1, 4, 5, 9, 11],
+    15: [0, 1, 2, 12],
+}
+
+
+def standard_addresses(n_cells, shift):
+    """L_r(q) for q = 0 to N_cells - 1, with P(r) = shift."""
+    n_d = 1
+    while (1 << n_d) < n_cells:
+        n_d += 1
+    register = [0] * (n_d - 1)
+    l0 = []
+    i = 0
+    while len(l0) < n_cells:
+        if i == 2:
+            register = [1] + [0] * (n_d - 2)
+        elif i > 2:
+            new_bit = 0
+            for tap in STANDARD_FEEDBACK[n_d]:
+                new_bit ^= register[tap]
+            register = register[1:] + [new_bit]
+        bits = register + [i % 2]
+        value = sum(bit << j for j, bit in enumerate(bits))
+        if value < n_cells:
+            l0.append(value)
+        i += 1
+    return [(value + shift) % n_cells for value in l0]
+
+
+def transmit(cells, shift):
+    """Output of the standard's cell interleaver, g(L_r(q)) = d(q)."""
+    addresses = standard_addresses(len(cells), shift)
+    sent = [None] * len(cells)
+    for q, address in enumerate(addresses):
+        sent[address] = cells[q]
+    return sent
+
+
+class GatherOrder(unittest.TestCase):
+    """A block interleaved by the standard's transmitter and fetched in gather order
+    leaves in its original order. In scatter order it does not."""
+
+    BASE = 0x2000_0008
+    OFFSET = 5
+
+    def dram(self, cells):
+        # one DRAM word for each cell, chosen so that it requantizes to the cell
+        memory = {}
+        first = (self.BASE & ~3) + 4 * self.OFFSET
+        for k, (i7, q7, weight) in enumerate(cells):
+            word = ((i7 * 32) & 0xFFF) | (((q7 * 32) & 0xFFF) << 12) | ((weight * 8) << 24)
+            memory[(first + 4 * k) & 0xFFFFFFFF] = word
+        return memory
+
+    def test_standard_addresses(self):
+        # the same sequence as the receiver's generator, reached independently
+        for code in range(4):
+            for fec64k in (False, True):
+                cells = model.n_cells(code, fec64k)
+                self.assertEqual(standard_addresses(cells, 17), model.permutation(cells, 17))
+
+    def test_cells(self):
+        rng = random.Random(5)
+        for code in range(4):
+            for fec64k in (False, True):
+                cells = model.n_cells(code, fec64k)
+                shift = rng.randrange(cells)
+                original = list(range(cells))
+                sent = transmit(original, shift)
+                self.assertEqual(model.drained(sent, shift, model.ORDER_GATHER), original)
+                self.assertNotEqual(model.drained(sent, shift, model.ORDER_SCATTER), original)
+
+    def test_block(self):
+        rng = random.Random(9)
+        cases = [(3, False, True, 0), (2, False, False, 2699), (1, False, True, 1234), (3, True, True, 4321)]
+        for code, fec64k, rotated, shift in cases:
+            count = model.n_cells(code, fec64k)
+            original = [(rng.randint(-64, 63), rng.randint(-64, 63), rng.randint(0, 31)) for _ in range(count)]
+            memory = self.dram(transmit(original, shift))
+
+            # LLRs of the original cells demapped in their own order
+            expected = []
+            for sample in model.pair(original, rotated):
+                expected += model.demap(code, rotated, 60, sample)
+
+            results = {}
+            for order in (model.ORDER_GATHER, model.ORDER_SCATTER):
+                config = dict(constellation=code, rotated=rotated, fec64k=fec64k, scale=60, base=self.BASE, order=order)
+                beats = model.block_beats(config, 2, 7, self.OFFSET, shift, memory.__getitem__)
+                results[order] = [llr for data, _ in beats for llr in model.beat_llrs(data)]
+            self.assertEqual(results[model.ORDER_GATHER], expected)
+            self.assertNotEqual(results[model.ORDER_SCATTER], expected)
 
 
 if __name__ == "__main__":

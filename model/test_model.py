@@ -99,6 +99,16 @@ class Permutation(unittest.TestCase):
         for k in range(cells):
             self.assertEqual(order[addresses[k]], data[k])
 
+    def test_gathered(self):
+        cells = 2700
+        data = list(range(cells))
+        order = model.drained(data, 123, model.ORDER_GATHER)
+        addresses = model.permutation(cells, 123)
+        for q in range(cells):
+            self.assertEqual(order[q], data[addresses[q]])
+        # the two orders undo each other
+        self.assertEqual(model.drained(order, 123), data)
+
 
 class Pairing(unittest.TestCase):
 
@@ -178,6 +188,14 @@ class CommandWords(unittest.TestCase):
         self.assertEqual((word >> 32) & 0x1FFF, 0)
         self.assertEqual(word & 0xFFFFFFFF, 0x12345678)
 
+    def test_config_order(self):
+        scatter = model.config_word(3, 1, False, False, 7, 0x100)
+        gather = model.config_word(3, 1, False, False, 7, 0x100, order=model.ORDER_GATHER)
+        self.assertEqual(gather ^ scatter, 1 << 44)
+        self.assertEqual((gather >> 32) & 0xFFF, 0)
+        with self.assertRaises(ValueError):
+            model.config_word(3, 1, False, False, 7, 0x100, order=2)
+
     def test_descriptor(self):
         word = model.descriptor_word(31, 0x81, 0xABCDEF, 0x7FFF)
         self.assertEqual(word >> 62, 2)
@@ -207,7 +225,8 @@ class Beats(unittest.TestCase):
         return self.memory[address]
 
     def expected_llrs(self, config, offset, shift, erased=frozenset()):
-        # independent chain: gather through the inverse permutation instead of scattering
+        # independent chain: the inverse permutation instead of scattering, and
+        # reads at L_r(q) for gather order
         cells_count = model.n_cells(config["constellation"], config["fec64k"])
         first = ((config["base"] & ~3) + 4 * offset) & 0xFFFFFFFF
         data = []
@@ -217,10 +236,14 @@ class Beats(unittest.TestCase):
                 data.append((0, 0, 0))
             else:
                 data.append(model.requantize(self.read_cell(address)))
-        inverse = [0] * cells_count
-        for k, address in enumerate(model.permutation(cells_count, shift)):
-            inverse[address] = k
-        drained = [data[inverse[a]] for a in range(cells_count)]
+        addresses = model.permutation(cells_count, shift)
+        if config.get("order", 0):
+            drained = [data[addresses[q]] for q in range(cells_count)]
+        else:
+            inverse = [0] * cells_count
+            for k, address in enumerate(addresses):
+                inverse[address] = k
+            drained = [data[inverse[a]] for a in range(cells_count)]
         llrs = []
         for sample in model.pair(drained, config["rotated"]):
             llrs += model.demap(config["constellation"], config["rotated"], config["scale"], sample)
@@ -248,6 +271,15 @@ class Beats(unittest.TestCase):
                 config = dict(constellation=code, rotated=rotated, fec64k=False, scale=90, base=0x1000_0003)
                 beats = self.check_block(config, 5, 0xC3, 1 + code, 17 * code + 3)
                 self.assertEqual(len(beats), 2025)
+
+    def test_gather_blocks(self):
+        for code in range(4):
+            for rotated in (False, True):
+                config = dict(constellation=code, rotated=rotated, fec64k=False, scale=90, base=0x1000_0003, order=1)
+                beats = self.check_block(config, 6, 0x3C, 2 + code, 29 * code + 5)
+                self.assertEqual(len(beats), 2025)
+                scatter = dict(config, order=0)
+                self.assertNotEqual(beats, model.block_beats(scatter, 6, 0x3C, 2 + code, 29 * code + 5, self.read_cell))
 
     def test_large_block(self):
         config = dict(constellation=3, rotated=True, fec64k=True, scale=200, base=0x40)
