@@ -4,7 +4,8 @@
 // above N_cells are dropped, the shift is added modulo N_cells to the rest,
 // and the survivors are packed into a 16-entry backing queue. A window
 // of four registers in front of it drives addr, and the consumer takes from
-// addr[0] up.
+// addr[0] up. The scatter takes up to four a cycle in scatter order, and the
+// drain one a cycle in gather order, after the fill.
 module cell_perm
   import t2_demap_pkg::*;
 (
@@ -18,6 +19,7 @@ module cell_perm
   input  logic [3:0] degree,
   output logic [2:0] avail,
   input  logic [2:0] take,
+  input  logic drain_take,
   output logic [3:0][CELL_ADDR_W-1:0] addr
 );
 
@@ -86,6 +88,11 @@ module cell_perm
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
+
+  // The two consumers never take in the same cycle.
+  logic [2:0] taken;
+
+  assign taken = take | {2'b0, drain_take};
 
   // pipeline advance
   logic accept;
@@ -236,7 +243,7 @@ module cell_perm
     for (int i = 0; i < 4; i++) begin
       window_next[i] = '0;
       for (int t = 0; t <= 4; t++) begin
-        if (take == 3'(t)) begin
+        if (taken == 3'(t)) begin
           window_next[i] = window_next[i] | stream[i+t];
         end
       end
@@ -257,7 +264,7 @@ module cell_perm
     back_count_next = back_count_after[0];
     back_read_next = back_read_after[0];
     for (int t = 1; t <= 4; t++) begin
-      if (take == 3'(t)) begin
+      if (taken == 3'(t)) begin
         avail_next = avail_after[t];
         back_count_next = back_count_after[t];
         back_read_next = back_read_after[t];
@@ -294,7 +301,8 @@ module cell_perm
       first_group <= 1'b1;
       group_msb <= 1'b0;
     end else if (active) begin
-      assert (take <= avail);
+      assert (taken <= avail);
+      assert (take == '0 || !drain_take);
       if (advance) begin
         cand_valid <= producing;
         checked_valid <= cand_valid;

@@ -26,12 +26,14 @@ module cmd_ctrl
   output logic [CELL_ADDR_W-1:0] fill_cells,
   output logic [CELL_ADDR_W-1:0] fill_shift,
   output logic [3:0]             fill_degree,
+  output logic                   fill_order,
   input  logic                   fill_done,
   input  logic                   fill_error,
 
   output logic                   drain_start,
   output logic [CELL_ADDR_W-1:0] drain_cells,
   output logic                   drain_erase,
+  output logic                   drain_order,
   output block_ctx_t             drain_ctx,
   input  logic                   drain_read_done
 );
@@ -49,6 +51,7 @@ module cmd_ctrl
     logic                   rotated;
     logic                   fec;
     logic [7:0]             scale;
+    logic                   order;
     logic [29:0]            base;
   } entry_t;
 
@@ -78,6 +81,7 @@ module cmd_ctrl
   logic                   table_rotated [NUM_CHANNELS];
   logic                   table_fec [NUM_CHANNELS];
   logic [7:0]             table_scale [NUM_CHANNELS];
+  logic                   table_order [NUM_CHANNELS];
   logic [29:0]            table_base [NUM_CHANNELS];
   logic [31:0]            table_configured;
   entry_t                 copy;
@@ -137,10 +141,12 @@ module cmd_ctrl
   logic [1:0]             fill_const_q;
   logic                   fill_fec_q;
   logic [CELL_ADDR_W-1:0] fill_shift_q;
+  logic                   fill_order_q;
   logic                   drain_start_q;
   logic                   drain_fec_q;
   logic                   drain_empty_q;
   logic                   drain_erase_q;
+  logic                   drain_order_q;
   block_ctx_t             drain_ctx_q;
 
   // block size from constellation and FEC length
@@ -219,6 +225,7 @@ module cmd_ctrl
     logic entry_rotated;
     logic entry_fec;
     logic [7:0] entry_scale;
+    logic entry_order;
     logic [29:0] entry_base;
 
     always_ff @(posedge entry_clk) begin
@@ -226,6 +233,7 @@ module cmd_ctrl
       entry_rotated <= word[54];
       entry_fec <= word[53];
       entry_scale <= word[52:45];
+      entry_order <= word[44];
       entry_base <= word[31:2];
     end
 
@@ -233,6 +241,7 @@ module cmd_ctrl
     assign table_rotated[channel] = entry_rotated;
     assign table_fec[channel] = entry_fec;
     assign table_scale[channel] = entry_scale;
+    assign table_order[channel] = entry_order;
     assign table_base[channel] = entry_base;
   end
 
@@ -263,6 +272,7 @@ module cmd_ctrl
         copy.rotated = copy.rotated | table_rotated[channel];
         copy.fec = copy.fec | table_fec[channel];
         copy.scale = copy.scale | table_scale[channel];
+        copy.order = copy.order | table_order[channel];
         copy.base = copy.base | table_base[channel];
       end
     end
@@ -369,6 +379,7 @@ module cmd_ctrl
     fill_const_q <= head.constellation;
     fill_fec_q <= head.fec;
     fill_shift_q <= head.shift;
+    fill_order_q <= head.order;
   end
 
   // An unconfigured channel drains one beat of zero QPSK LLRs.
@@ -377,6 +388,7 @@ module cmd_ctrl
       drain_empty_q <= 1'b1;
       drain_fec_q <= 1'b0;
       drain_erase_q <= 1'b1;
+      drain_order_q <= 1'b0;
       drain_ctx_q <= '{
         constellation: CONST_QPSK,
         rotated:       1'b0,
@@ -389,6 +401,7 @@ module cmd_ctrl
       drain_empty_q <= 1'b0;
       drain_fec_q <= head.fec;
       drain_erase_q <= head_aborted;
+      drain_order_q <= head.order;
       drain_ctx_q <= '{
         constellation: head.constellation,
         rotated:       head.rotated,
@@ -605,9 +618,11 @@ module cmd_ctrl
   assign fill_cells = block_cells(fill_const_q, fill_fec_q);
   assign fill_shift = fill_shift_q;
   assign fill_degree = block_degree(fill_const_q, fill_fec_q);
+  assign fill_order = fill_order_q;
   assign drain_start = drain_start_q;
   assign drain_cells = drain_empty_q ? 15'd4 : block_cells(drain_ctx_q.constellation, drain_fec_q);
   assign drain_erase = drain_erase_q;
+  assign drain_order = drain_order_q;
   assign drain_ctx = drain_ctx_q;
 
 endmodule

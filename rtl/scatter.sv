@@ -5,7 +5,8 @@
 // room for its share. A taken beat's masked cells are registered once, in
 // arrival order with their addresses, together with each bank's count and
 // the position of its entries among them. Each bank's pushes are selected
-// from these four registered entries.
+// from these four registered entries. In gather order the address generator
+// is not used, and the k-th cell of the block is written at address k.
 module scatter
   import t2_demap_pkg::*;
 (
@@ -15,6 +16,7 @@ module scatter
   input  logic start,
   input  logic abort,
   input  logic [CELL_ADDR_W-1:0] cells,
+  input  logic order,
   output logic done,
   output logic error,
   input  logic beat_valid,
@@ -46,6 +48,9 @@ module scatter
   logic [NUM_BANKS-1:0][3:0] room_at_least;
   logic error_seen;
   logic done_pulse;
+  logic gather;
+  logic [3:0][3:0] lane_low;
+  logic [CELL_ADDR_W-5:0] next_row;
 
   // data
   cell_t [1:0][3:0] buffer_data;
@@ -79,6 +84,25 @@ module scatter
     end
   end
 
+  // addresses of the head beat's cells
+  // In gather order entry j goes to the next free address plus j. The low
+  // bits of each entry's address are kept in registers, so that the bank
+  // match of a gather beat is no deeper than that of a scatter beat.
+  logic [3:0][CELL_ADDR_W-1:0] lane_addr;
+  logic [CELL_ADDR_W-5:0] next_row_up;
+
+  assign next_row_up = next_row + 1'b1;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      if (gather) begin
+        lane_addr[j] = {(5'(lane_low[0]) + 5'(j) > 5'd15) ? next_row_up : next_row, lane_low[j]};
+      end else begin
+        lane_addr[j] = perm_addr[j];
+      end
+    end
+  end
+
   // room check on the head beat
   // The room of each bank is kept as registered thresholds, so that the
   // take decision is only the bank match, the count and a threshold select.
@@ -95,7 +119,7 @@ module scatter
     for (int b = 0; b < NUM_BANKS; b++) begin
       head_need[b] = '0;
       for (int j = 0; j < 4; j++) begin
-        head_member[b][j] = buffer_uses[0][j] && perm_addr[j][3:1] == 3'(b);
+        head_member[b][j] = buffer_uses[0][j] && lane_addr[j][3:1] == 3'(b);
         head_need[b] = head_need[b] + 3'(head_member[b][j]);
       end
       bank_fits[b] = 1'b1;
@@ -107,8 +131,8 @@ module scatter
     end
   end
 
-  assign fire = active && !closing && buffer_count != '0 && head_cells <= perm_avail && &bank_fits;
-  assign perm_take = fire ? head_cells : 3'd0;
+  assign fire = active && !closing && buffer_count != '0 && (gather || head_cells <= perm_avail) && &bank_fits;
+  assign perm_take = (fire && !gather) ? head_cells : 3'd0;
 
   // room for the next cycle, with and without this cycle's take
   logic [NUM_BANKS-1:0][3:0] room_kept;
@@ -147,8 +171,8 @@ module scatter
       masked = masked + 3'(buffer_mask[0][lane]);
     end
     for (int j = 0; j < 4; j++) begin
-      arrival_entry[j].row = perm_addr[j][CELL_ADDR_W-1:4];
-      arrival_entry[j].half = perm_addr[j][0];
+      arrival_entry[j].row = lane_addr[j][CELL_ADDR_W-1:4];
+      arrival_entry[j].half = lane_addr[j][0];
     end
   end
 
@@ -224,6 +248,7 @@ module scatter
       room_at_least <= '0;
       error_seen <= 1'b0;
       done_pulse <= 1'b0;
+      gather <= 1'b0;
     end else begin
       steer_valid <= fire;
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -241,6 +266,7 @@ module scatter
         buffer_write <= 1'b0;
         buffer_read <= 1'b0;
         error_seen <= 1'b0;
+        gather <= order;
       end else if (abort) begin
         closing <= 1'b1;
         intake_open <= 1'b0;
@@ -266,6 +292,32 @@ module scatter
 
   assign done = done_pulse;
   assign error = error_seen;
+
+  // gather addresses
+  logic lane_clk;
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (start || (fire && gather)),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    if (start) begin
+      for (int j = 0; j < 4; j++) begin
+        lane_low[j] <= 4'(j);
+      end
+      next_row <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        lane_low[j] <= lane_low[j] + 4'(head_cells);
+      end
+      if (5'(lane_low[0]) + 5'(head_cells) > 5'd15) begin
+        next_row <= next_row_up;
+      end
+    end
+  end
 
   // beat buffer
   // The lane flags shift towards the head, because the take decision

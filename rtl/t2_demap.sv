@@ -1,6 +1,8 @@
 // DVB-T2 cell deinterleaver back end and rotated-QAM demapper.
-// A block is fetched over AXI, scattered into eight banks by the cell
-// permutation, drained in address order, paired and demapped into LLR beats.
+// A block is fetched over AXI and written into eight banks, either scattered
+// by the cell permutation and drained in address order, or written in order
+// and gathered through the permutation. It is then paired and demapped into
+// LLR beats.
 module t2_demap
   import t2_demap_pkg::*;
 #(
@@ -93,18 +95,21 @@ module t2_demap
   logic [CELL_ADDR_W-1:0] fill_cells;
   logic [CELL_ADDR_W-1:0] fill_shift;
   logic [3:0] fill_degree;
+  logic fill_order;
   logic fill_done;
   logic fill_error;
 
   // cell permutation addresses
   logic [2:0] perm_avail;
   logic [2:0] perm_take;
+  logic perm_drain_take;
   logic [3:0][CELL_ADDR_W-1:0] perm_addr;
 
   // drain control
   logic drain_start;
   logic [CELL_ADDR_W-1:0] drain_cells;
   logic drain_erase;
+  logic drain_order;
   block_ctx_t drain_ctx;
   logic drain_read_done;
 
@@ -168,11 +173,13 @@ module t2_demap
     .fill_cells        (fill_cells),
     .fill_shift        (fill_shift),
     .fill_degree       (fill_degree),
+    .fill_order        (fill_order),
     .fill_done         (fill_done),
     .fill_error        (fill_error),
     .drain_start       (drain_start),
     .drain_cells       (drain_cells),
     .drain_erase       (drain_erase),
+    .drain_order       (drain_order),
     .drain_ctx         (drain_ctx),
     .drain_read_done   (drain_read_done)
   );
@@ -266,6 +273,7 @@ module t2_demap
     .degree      (fill_degree),
     .avail       (perm_avail),
     .take        (perm_take),
+    .drain_take  (perm_drain_take),
     .addr        (perm_addr)
   );
 
@@ -276,6 +284,7 @@ module t2_demap
     .start             (fill_start),
     .abort             (fill_abort),
     .cells             (fill_cells),
+    .order             (fill_order),
     .done              (fill_done),
     .error             (fill_error),
     .beat_valid        (beat_valid),
@@ -326,8 +335,12 @@ module t2_demap
     .start        (drain_start),
     .cells        (drain_cells),
     .erase        (drain_erase),
+    .order        (drain_order),
     .ctx          (drain_ctx),
     .read_done    (drain_read_done),
+    .perm_avail   (perm_avail),
+    .perm_take    (perm_drain_take),
+    .perm_addr    (perm_addr[0]),
     .bank_read    (drain_read),
     .bank_row     (drain_row),
     .bank_rdata   (bank_rdata),

@@ -4,10 +4,11 @@
 // pair the way the command controller does: a fill, then a drain, and the
 // next fill as soon as the drain reports its last read. Beats of all blocks
 // stand in one stream, so the scatter must stop at each block's end. Every
-// drained cell is checked against c[L_r(k)] = d[k], every point against the
-// pairing rule, and every bank write for even parity. The FIGURE lines give
-// the fill rate with a beat offered every cycle and at the beat FIFO's rate,
-// and the rate of a second address generator that runs alone.
+// drained cell is checked against c[L_r(k)] = d[k] in scatter order and
+// c[q] = d[L_r(q)] in gather order, every point against the pairing rule,
+// and every bank write for even parity. The FIGURE lines give the fill rate
+// with a beat offered every cycle and at the beat FIFO's rate, the rate of a
+// second address generator that runs alone, and the gather drain rate.
 `timescale 1ns / 1ps
 
 module tb_fill;
@@ -32,6 +33,7 @@ module tb_fill;
   logic [CELL_ADDR_W-1:0] fill_cells = '0;
   logic [CELL_ADDR_W-1:0] fill_shift = '0;
   logic [3:0] fill_degree = '0;
+  logic fill_order = 1'b0;
   logic fill_done;
   logic fill_error;
 
@@ -43,12 +45,14 @@ module tb_fill;
   // permutation
   logic [2:0] perm_avail;
   logic [2:0] perm_take;
+  logic perm_drain_take;
   logic [3:0][CELL_ADDR_W-1:0] perm_addr;
 
   // drain control
   logic drain_start = 1'b0;
   logic [CELL_ADDR_W-1:0] drain_cells = '0;
   logic drain_erase = 1'b0;
+  logic drain_order = 1'b0;
   block_ctx_t drain_ctx = '0;
   logic drain_read_done;
 
@@ -90,6 +94,7 @@ module tb_fill;
     .degree   (fill_degree),
     .avail    (perm_avail),
     .take     (perm_take),
+    .drain_take (perm_drain_take),
     .addr     (perm_addr)
   );
 
@@ -113,6 +118,7 @@ module tb_fill;
     .degree   (probe_degree),
     .avail    (probe_avail),
     .take     (probe_avail),
+    .drain_take (1'b0),
     .addr     (probe_addr)
   );
 
@@ -123,6 +129,7 @@ module tb_fill;
     .start            (fill_start),
     .abort            (fill_abort),
     .cells            (fill_cells),
+    .order            (fill_order),
     .done             (fill_done),
     .error            (fill_error),
     .beat_valid       (beat_valid),
@@ -173,8 +180,12 @@ module tb_fill;
     .start       (drain_start),
     .cells       (drain_cells),
     .erase       (drain_erase),
+    .order       (drain_order),
     .ctx         (drain_ctx),
     .read_done   (drain_read_done),
+    .perm_avail  (perm_avail),
+    .perm_take   (perm_drain_take),
+    .perm_addr   (perm_addr[0]),
     .bank_read   (drain_read),
     .bank_row    (drain_row),
     .bank_rdata  (bank_rdata),
@@ -318,13 +329,18 @@ module tb_fill;
     point_ready <= $urandom_range(99) < ready_percent;
   end
 
-  // address order out of cell_perm
+  // address order out of cell_perm, to the scatter or the gather drain
   always @(posedge clk) begin
-    if (!reset && perm_take != 0) begin
-      if (perm_take > perm_avail) begin
-        fail($sformatf("take %0d above avail %0d", perm_take, perm_avail));
+    if (!reset && (perm_take != 0 || perm_drain_take)) begin
+      int taken;
+      taken = int'(perm_take) + int'(perm_drain_take);
+      if (perm_take != 0 && perm_drain_take) begin
+        fail("scatter and drain take in the same cycle");
       end
-      for (int j = 0; j < int'(perm_take); j++) begin
+      if (taken > int'(perm_avail)) begin
+        fail($sformatf("take %0d above avail %0d", taken, perm_avail));
+      end
+      for (int j = 0; j < taken; j++) begin
         if (expect_perm.size() == 0) begin
           fail("address taken beyond the block");
         end else begin
@@ -450,6 +466,7 @@ module tb_fill;
     bit beat_error;
     bit parity_fault;
     bit measure;
+    bit gather;
   } block_t;
 
   block_t blocks[$];
@@ -500,7 +517,11 @@ module tb_fill;
         beat_stream.push_back(beat);
       end
       for (int k = 0; k < block.n; k++) begin
-        drained[perm[k]] = data[k];
+        if (block.gather) begin
+          drained[k] = data[perm[k]];
+        end else begin
+          drained[perm[k]] = data[k];
+        end
       end
     end
 
@@ -560,6 +581,7 @@ module tb_fill;
     block.beat_error = 1'b0;
     block.parity_fault = 1'b0;
     block.measure = 1'b0;
+    block.gather = 1'b0;
     return block;
   endfunction
 
@@ -567,6 +589,41 @@ module tb_fill;
   real rate_8100 = 0.0;
   real rate_32400 = 0.0;
   real rate_8100_fifo = 0.0;
+  real rate_gather_fill = 0.0;
+
+  // drain rate
+  // With the output always ready, a block in gather order must leave at one
+  // cell a cycle from its first cell to its last.
+  int drain_blocks[$];
+  int drain_first_cycle = 0;
+  real rate_gather_drain = 0.0;
+
+  always @(posedge clk) begin
+    if (!reset && cell_valid && cell_ready) begin
+      if (cell_first) begin
+        drain_first_cycle = cycle;
+      end
+      if (cell_last && drain_blocks.size() != 0) begin
+        block_t block;
+        int index;
+        int cycles;
+        index = drain_blocks.pop_front();
+        block = blocks[index];
+        cycles = cycle - drain_first_cycle + 1;
+        if (block.gather && !block.erase && !block.abort_fill) begin
+          $display("block %0d: N %0d gather drain %0d cycles, %0.3f cells per cycle", index, block.n, cycles, real'(block.n) / real'(cycles));
+        end
+        if (block.gather && block.measure) begin
+          rate_gather_drain = real'(block.n) / real'(cycles);
+          if (cycles != block.n) begin
+            fail($sformatf("gather drain of %0d cells took %0d cycles", block.n, cycles));
+          end else begin
+            checks_passed++;
+          end
+        end
+      end
+    end
+  end
 
   // Stimulus from this sequence changes a little after the clock edge, so
   // that no simulator can order it against the edge.
@@ -581,6 +638,7 @@ module tb_fill;
     fill_cells = CELL_ADDR_W'(block.n);
     fill_shift = CELL_ADDR_W'(block.shift);
     fill_degree = 4'(block.nd);
+    fill_order = block.gather;
     step();
     fill_start = 1'b0;
   endtask
@@ -590,6 +648,7 @@ module tb_fill;
     drain_start = 1'b1;
     drain_cells = CELL_ADDR_W'(block.n);
     drain_erase = block.erase || block.abort_fill;
+    drain_order = block.gather;
     drain_ctx = ctx;
     step();
     drain_start = 1'b0;
@@ -708,6 +767,50 @@ module tb_fill;
       block.offer = FIFO_RATE;
       block.first_lane = 3;
       blocks.push_back(block);
+
+      // gather order
+      block = new_block(8100, 13);
+      block.gather = 1'b1;
+      block.measure = 1'b1;
+      block.first_lane = 0;
+      blocks.push_back(block);
+      block = new_block(2025, 11);
+      block.gather = 1'b1;
+      block.shift = 2024;
+      block.first_lane = 3;
+      block.ready = 35;
+      blocks.push_back(block);
+      block = new_block(2700, 12);
+      block.gather = 1'b1;
+      block.parity_fault = 1'b1;
+      block.offer = 70;
+      block.ready = 80;
+      blocks.push_back(block);
+      block = new_block(4, 11);
+      block.erase = 1'b1;
+      blocks.push_back(block);
+      block = new_block(32400, 15);
+      block.gather = 1'b1;
+      block.rotated = 1'b1;
+      block.ready = 97;
+      blocks.push_back(block);
+      block = new_block(4050, 12);
+      block.gather = 1'b1;
+      block.abort_fill = 1'b1;
+      blocks.push_back(block);
+      block = new_block(10800, 14);
+      block.gather = 1'b1;
+      block.beat_error = 1'b1;
+      block.shift = 0;
+      blocks.push_back(block);
+      block = new_block(16200, 14);
+      block.gather = 1'b1;
+      block.rotated = 1'b0;
+      block.offer = FIFO_RATE;
+      blocks.push_back(block);
+      block = new_block(2025, 11);
+      block.shift = 1000;
+      blocks.push_back(block);
     end
 
     // All beats stand in the stream before the first fill.
@@ -729,6 +832,15 @@ module tb_fill;
             $fwrite(perm_dump, " %0d", perm[k]);
           end
           $fwrite(perm_dump, "\n");
+        end
+      end
+
+      // A gather drain meets the faulty word at the first cell read from it.
+      if (block.parity_fault && block.gather) begin
+        foreach (perm[q]) begin
+          if (perm[q] / 2 == fault_address / 2 && q < fault_from) begin
+            fault_from = q;
+          end
         end
       end
       block_contexts.push_back(ctx);
@@ -761,10 +873,15 @@ module tb_fill;
 
       block = blocks[b];
 
-      // A fill waits for the previous block's last bank read.
+      // A fill waits for the previous block's last bank read, and by then
+      // a gather drain has taken every address.
       wait (reads_done >= drains_started);
       offer_percent = block.offer;
       ready_percent = block.ready;
+      if (expect_perm.size() != 0) begin
+        fail($sformatf("block %0d left %0d addresses untaken", b - 1, expect_perm.size()));
+        expect_perm.delete();
+      end
 
       if (!block.erase) begin
         make_permutation(block.n, block.nd, block.shift, perm);
@@ -791,7 +908,10 @@ module tb_fill;
         if (fill_error !== block.beat_error) begin
           fail($sformatf("block %0d fill error %b, expected %b", b, fill_error, block.beat_error));
         end
-        if (expect_perm.size() != 0) begin
+        if (block.gather && !block.abort_fill && expect_perm.size() != block.n) begin
+          fail($sformatf("block %0d in gather order took %0d addresses in its fill", b, block.n - expect_perm.size()));
+        end
+        if (!block.gather && expect_perm.size() != 0) begin
           fail($sformatf("block %0d left %0d addresses untaken", b, expect_perm.size()));
           expect_perm.delete();
         end
@@ -801,15 +921,17 @@ module tb_fill;
         if (block.abort_fill) begin
           $display("block %0d: N %0d aborted after 400 cycles, done %0d cycles after its start", b, block.n, fill_cycles);
         end else begin
-          $display("block %0d: N %0d shift %0d rotated %0d offer %0d: fill %0d cycles, %0.3f cells per cycle", b, block.n, block.shift, block.rotated, block.offer, fill_cycles, real'(block.n) / real'(fill_cycles));
+          string order_name;
+          order_name = block.gather ? "gather" : "scatter";
+          $display("block %0d: N %0d shift %0d rotated %0d offer %0d %s: fill %0d cycles, %0.3f cells per cycle", b, block.n, block.shift, block.rotated, block.offer, order_name, fill_cycles, real'(block.n) / real'(fill_cycles));
         end
-        if (block.measure && block.n == 8100 && block.offer == 100) begin
+        if (block.measure && block.gather) begin
+          rate_gather_fill = real'(block.n) / real'(fill_cycles);
+        end else if (block.measure && block.n == 8100 && block.offer == 100) begin
           rate_8100 = real'(block.n) / real'(fill_cycles);
-        end
-        if (block.measure && block.n == 8100 && block.offer == FIFO_RATE) begin
+        end else if (block.measure && block.n == 8100 && block.offer == FIFO_RATE) begin
           rate_8100_fifo = real'(block.n) / real'(fill_cycles);
-        end
-        if (block.measure && block.n == 32400) begin
+        end else if (block.measure && block.n == 32400) begin
           rate_32400 = real'(block.n) / real'(fill_cycles);
         end
       end
@@ -817,6 +939,7 @@ module tb_fill;
       if (block.parity_fault) begin
         flip_parity((fault_addresses[b] / 2) % 8, fault_addresses[b] / 16);
       end
+      drain_blocks.push_back(b);
       pulse_drain(block, block_contexts[b]);
       drains_started++;
     end
@@ -844,6 +967,8 @@ module tb_fill;
     $display("parity-checked writes %0d, same word in flight %0d, read right after write %0d", parity_writes, same_word_in_flight, same_word_back_to_back);
     $display("FIGURE fill_cells_per_cycle_8100 %0.3f", rate_8100);
     $display("FIGURE fill_cells_per_cycle_32400 %0.3f", rate_32400);
+    $display("FIGURE gather_fill_cells_per_cycle_8100 %0.3f", rate_gather_fill);
+    $display("FIGURE gather_drain_cells_per_cycle %0.3f", rate_gather_drain);
     $display("FIGURE fill_cells_per_cycle_8100_fifo_rate %0.3f against %0.3f delivered", rate_8100_fifo, 4.0 * BEATS_PER_CYCLE);
     $display("%0d passed, %0d failed", checks_passed, errors);
     $finish;
