@@ -15,12 +15,19 @@ Operation
 
 A block runs in two phases. In the fill phase the block's cells arrive over
 AXI, are requantized in the fabric domain, cross into the core domain four at
-a time, and are scattered into the banks at their permuted addresses. In the
-drain phase the banks are read in address order, cells are paired into
-points, and the points are demapped and packed into LLR beats. The phases of
-one block never overlap. The next block's fill starts as soon as the drain has
-read the last word, and its first 16 beats are already requested during the
-drain, so the DRAM latency is hidden behind it.
+a time, and are written into the banks. In the drain phase the banks are read
+back, cells are paired into points, and the points are demapped and packed
+into LLR beats. The phases of one block never overlap. The next block's fill
+starts as soon as the drain has read the last word, and its first 16 beats
+are already requested during the drain, so the DRAM latency is hidden behind
+it.
+
+The channel's ``order`` bit decides where the permutation is applied. In
+scatter order the fill writes cell k at address L_r(k) and the drain reads
+the addresses in order. In gather order the fill writes cell k at address k
+and the drain reads cell q from address L_r(q). Both orders use the same
+bank mapping, the same pairing and the same demapper, and the bit travels
+with the block from its descriptor's acceptance.
 
 .. list-table:: Units
    :header-rows: 1
@@ -47,16 +54,19 @@ drain, so the DRAM latency is hidden behind it.
        beats into clk (16 entries).
    * - ``cell_perm``
      - clk
-     - Generates L_r(k), four addresses a cycle.
+     - Generates L_r(k), up to four addresses a cycle for a scatter fill or
+       one a cycle for a gather drain.
    * - ``scatter``
      - clk
-     - Steers four cells a beat into eight bank queues.
+     - Steers four cells a beat into eight bank queues, at the addresses
+       from ``cell_perm`` or, in gather order, at consecutive addresses.
    * - ``bank_merge``
      - clk
      - One for each bank: queue, read-merge-write and parity.
    * - ``drain``
      - clk
-     - Reads four cells an access in address order and checks parity.
+     - Reads four cells an access in address order, or one word for each
+       cell in gather order, and checks parity.
    * - ``pair``
      - clk
      - Joins I of cell i with Q of cell i+1 on rotated channels.
@@ -69,6 +79,106 @@ drain, so the DRAM latency is hidden behind it.
    * - ``llr_fifo``
      - clk
      - 512-beat output FIFO in two 256x64 macros.
+
+Gather order
+------------
+
+A gather fill goes through the scatter unchanged except for its addresses.
+The scatter counts the block's cells itself and keeps the low four bits of
+the next four addresses in registers, with the row of the first, so the bank
+match of a beat is no deeper than with addresses from ``cell_perm``.
+Consecutive addresses spread a beat over two or three banks, two cells to a
+word, and the fill bench takes an 8,100-cell block at 3.98 cells a cycle
+with a beat offered every cycle. In the chip the fabric sets the pace at
+about 3.0. ``cell_perm`` starts with the fill as in scatter order, but the
+scatter leaves its addresses alone, so it fills its window and backing queue
+with the first 20 values of L_r(q) and waits for the drain.
+
+The drain takes one address a cycle from the window and reads one bank word
+for each cell. The address goes from register to register on its way from
+the north strip to the bank pins, as the table shows. The window's first
+address (15 bits) and its count (3 bits) cross the bank wall southward and
+the take crosses it northward, each from a register to a register. The bank
+row and the one-hot bank read are registered in the drain before they turn
+back to the bank's address pins, so no gate lies between ``cell_perm`` and a
+macro.
+
+.. list-table:: Gather drain, one cell
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - 0
+     - ``perm_take`` is high, and ``cell_perm`` moves its window on by one.
+   * - 1
+     - ``bank_read`` and ``bank_row`` reach the bank, loaded from the
+       window's first address. The bank, pair and half of the read follow
+       in registers.
+   * - 2
+     - The word comes back and is written into its place in the prefetch
+       buffer.
+   * - 3
+     - The half is selected, the word's parity is checked, and the cell is
+       loaded into the output register.
+
+The first cell leaves 6 cycles after ``start``, one cycle later than in
+scatter order. The returning words wait in the prefetch buffer, which holds
+two groups of two words in scatter order and four single words in gather
+order. A take counts against the four places from the cycle it is made, so
+every word that comes back has a place even if the output stalls for good.
+At one take a cycle there is always one word taken, one being read, one
+coming back and one in the buffer, and the last one leaves in the cycle of
+the next take, so four places are just enough. With three places the drain
+gives three cells in four cycles, which the fill bench shows. With four,
+gather blocks of 8,100, 10,800 and 16,200 cells leave the drain in exactly
+N_cells cycles when the output is always ready. The demapper is therefore
+kept busy for QPSK to 64-QAM, and a 256-QAM block runs at the demapper's
+pace of one point every three cycles. Scatter order keeps its timing and its
+296 cells per 1,000 cycles. The fill bench checks the gather path from the
+fill to the points, and the top-level testbench has no run in gather order
+yet.
+
+A gather word that comes from the other bank of its pair than the buffer
+place it goes to is swapped in after the pair select. The swap costs about
+140 cells and is the largest single part of the drain's share below. Cells
+were counted with ``tests/unit/fill/cells.sh`` and ``tests/unit/ctrl/cells.sh``
+(Yosys, ASAP7 RVT at SS), before and after gather order was added.
+
+.. list-table:: Cells added for gather order
+   :header-rows: 1
+
+   * - unit
+     - before
+     - after
+     - added
+     - where
+   * - ``cmd_ctrl``
+     - 3,755
+     - 3,797
+     - 42
+     - the order bit in 28 table entries and 4 queue entries
+   * - ``scatter``
+     - 2,877
+     - 3,158
+     - 281
+     - 28 flip-flops, the address counter and the select in front of the
+       bank match
+   * - ``drain``
+     - 994
+     - 1,282
+     - 288
+     - 35 flip-flops, the swap, the take and its count
+   * - ``cell_perm``
+     - 3,721
+     - 3,716
+     - -5
+     - the second take input, within synthesis noise
+   * - total
+     - 11,347
+     - 11,953
+     - 606
+     -
 
 Sizes and margins
 -----------------
@@ -168,7 +278,8 @@ Pipeline depths
        - 3 from a taken beat to the bank queue, 10 from ``fill_start`` to the
          first bank write
      * - ``drain``
-       - 5 from ``start`` to the first cell, one cell a cycle
+       - 5 from ``start`` to the first cell (6 in gather order), one cell a
+         cycle
      * - ``pair``
        - 1
      * - ``demap``
