@@ -6,17 +6,21 @@ what the chip team needs to place, clock, constrain and connect it. The port
 behaviour is in the interface document, and the floorplan and clocking in the
 plan.
 
-Open question on the cell permutation
--------------------------------------
+Cell order: an open question
+----------------------------
 
-The block writes the cell that arrives in position k of a FEC block to bank
-address L_r(k) and reads the banks in address order, as the requirements
-fix. The DVB-T2 standard (Frame builder, Cell Interleaver) defines the
-transmitter by g(L_r(q)) = d(q). A block that the standard's transmitter
-interleaved is therefore permuted a second time here, not restored. The
-model shows both relations. A gather read (sequential writes, reads at
-L_r(q)) would follow the standard. We need the customer's answer before
-the block is used on live signals.
+The requirements fix a scattered write by the standard's cell permutation
+with in-order reads: the cell that arrives in position k of a FEC block is
+written at bank address L_r(k). The DVB-T2 standard (Frame builder, Cell
+Interleaver) defines the transmitter by g(L_r(q)) = d(q), so a block that the
+standard's transmitter interleaved is permuted a second time by that scatter,
+not restored. The block therefore also has a gather order, chosen per channel
+by the ``order`` bit of the configuration packet: cells are written in
+arrival order and read at L_r(q), which restores the transmitted order. A
+channel uses scatter order unless its packet sets the bit. We need the
+customer's answer on which order the DRAM data needs before the block is used
+on live signals. Both orders are in every run of the flow, so the answer
+changes only the configuration.
 
 Clocks and resets
 -----------------

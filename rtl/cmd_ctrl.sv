@@ -10,6 +10,7 @@ module cmd_ctrl
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   port_reset,
   input  logic                   fabric_reset,
   input  logic                   scan_en,
 
@@ -183,7 +184,9 @@ module cmd_ctrl
   assign cmd_take = cmd_valid && cmd_ready;
   assign take_block = cmd_take && (cmd_data[63:62] == CMD_BLOCK);
   assign held_packet = cmd_valid && !cmd_ready && (cmd_data[63:62] != CMD_BLOCK);
-  assign cmd_ready = cmd_ready_q && !reset;
+  // The port gate takes the caught pin, a single flop, rather than the whole
+  // reset with its wide buffer tree. Held in reset, cmd_ready_q is low anyway.
+  assign cmd_ready = cmd_ready_q && !port_reset;
 
   assign word_channel = word[61:57];
   assign queue_push = word_valid && (word[63:62] == CMD_BLOCK);
@@ -200,7 +203,7 @@ module cmd_ctrl
   always_ff @(posedge clk) begin
     if (reset) begin
       word_valid <= 1'b0;
-      cmd_ready_q <= 1'b1;
+      cmd_ready_q <= 1'b0;
     end else begin
       word_valid <= cmd_take;
       cmd_ready_q <= (reserved_next < 3'(QUEUE_DEPTH)) || held_packet;

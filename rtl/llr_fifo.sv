@@ -8,6 +8,7 @@
 module llr_fifo (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,
   input  logic        scan_en,
 
   input  logic        in_valid,
@@ -211,7 +212,8 @@ module llr_fifo (
     end
   end
 
-  assign llr_valid = out_valid_q && !reset;
+  // As cmd_ready, gated by the caught pin rather than the whole reset.
+  assign llr_valid = out_valid_q && !port_reset;
   assign llr_data = out_q[47:0];
   assign llr_tag = out_q[63:48];
 

@@ -7,6 +7,7 @@ module reset_handshake (
   input  logic local_rst_n,
   input  logic remote_clk,
   output logic local_reset,
+  output logic local_caught,
   output logic remote_seen
 );
 
@@ -42,6 +43,7 @@ module reset_handshake (
   end
 
   assign local_reset = captured || request || waiting;
+  assign local_caught = captured;
 
   // remote copy and its acknowledge
   sync_2ff u_remote (

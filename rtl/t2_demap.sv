@@ -53,24 +53,27 @@ module t2_demap
 
   // resets, each caught in its own domain and handed to the other
   logic core_reset;
+  logic core_caught;
   logic core_reset_seen;
   logic fabric_reset;
   logic fabric_reset_seen;
 
   reset_handshake u_core_reset (
-    .local_clk  (clk),
-    .local_rst_n(rst_n),
-    .remote_clk (aclk),
-    .local_reset(core_reset),
-    .remote_seen(core_reset_seen)
+    .local_clk   (clk),
+    .local_rst_n (rst_n),
+    .remote_clk  (aclk),
+    .local_reset (core_reset),
+    .local_caught(core_caught),
+    .remote_seen (core_reset_seen)
   );
 
   reset_handshake u_fabric_reset (
-    .local_clk  (aclk),
-    .local_rst_n(aresetn),
-    .remote_clk (clk),
-    .local_reset(fabric_reset),
-    .remote_seen(fabric_reset_seen)
+    .local_clk   (aclk),
+    .local_rst_n (aresetn),
+    .remote_clk  (clk),
+    .local_reset (fabric_reset),
+    .local_caught(),
+    .remote_seen (fabric_reset_seen)
   );
 
   // burst requests, clk to aclk
@@ -160,6 +163,7 @@ module t2_demap
   cmd_ctrl u_cmd_ctrl (
     .clk               (clk),
     .reset             (core_reset),
+    .port_reset        (core_caught),
     .fabric_reset      (fabric_reset_seen),
     .scan_en           (scan_en),
     .cmd_valid         (cmd_valid),
@@ -408,6 +412,7 @@ module t2_demap
   llr_fifo u_llr_fifo (
     .clk          (clk),
     .reset        (core_reset),
+    .port_reset   (core_caught),
     .scan_en      (scan_en),
     .in_valid     (pack_valid),
     .in_ready     (pack_ready),

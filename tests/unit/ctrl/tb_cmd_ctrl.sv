@@ -31,6 +31,7 @@ module tb_cmd_ctrl;
   cmd_ctrl dut (
     .clk            (clk),
     .reset          (reset),
+    .port_reset     (reset),
     .fabric_reset   (fabric_reset),
     .scan_en        (1'b0),
     .cmd_valid      (cmd_valid),
@@ -235,8 +236,15 @@ module tb_cmd_ctrl;
     end
   end
 
+  // cmd_ready rises one cycle after a reset ends, so that cycle is not judged
+  logic reset_before;
+
   always @(posedge clk) begin
-    if (cmd_valid && !cmd_ready && !reset) begin
+    reset_before <= reset;
+  end
+
+  always @(posedge clk) begin
+    if (cmd_valid && !cmd_ready && !reset && !reset_before) begin
       if (cmd_data[63:62] == 2'b10) begin
         blocks_refused++;
         if (outstanding_seen < 4) begin

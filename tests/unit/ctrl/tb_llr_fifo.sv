@@ -25,6 +25,7 @@ module tb_llr_fifo;
   llr_fifo dut (
     .clk      (clk),
     .reset    (reset),
+    .port_reset (reset),
     .scan_en  (1'b0),
     .in_valid (in_valid),
     .in_ready (in_ready),

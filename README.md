@@ -2,9 +2,10 @@
 
 t2_demap is the DVB-T2 cell deinterleaver back end and rotated-QAM demapper
 of a 28-channel headend demodulator. It fetches one FEC block at a time from
-DRAM over a 128-bit AXI4 read master, scatters the block's cells into eight
-2048x39 SRAM banks by the standard's cell permutation, reads them back in
-order, pairs each point's I with its delayed Q, and computes max-log LLRs in
+DRAM over a 128-bit AXI4 read master, restores the block's cell order in
+eight 2048x39 SRAM banks by the standard's cell permutation (scattered writes
+with in-order reads, or in-order writes with permuted reads, chosen per
+channel), pairs each point's I with its delayed Q, and computes max-log LLRs in
 27 distance units. Eight 6-bit LLRs leave per beat, with channel and frame
 tags, through a 512-beat FIFO in two 256x64 SRAMs. The block is one flat
 level in ASAP7 with a 1.06 GHz core clock and an 800 MHz fabric clock.
@@ -42,9 +43,12 @@ that commit, continued to detailed placement), unless a row says otherwise.
 The requirements fix a scattered write by the DVB-T2 cell permutation with
 in-order reads: the cell that arrives in position k is written at L_r(k).
 The standard defines its transmitter by g(L_r(q)) = d(q), so in-order reads
-of such a block do not restore the transmitted order. The model shows both
-relations. A gather read (sequential writes, reads at L_r(q)) would follow
-the standard. We build what the requirements fix until the customer decides.
+of such a block do not restore the transmitted order. The block builds both
+relations. Scatter order is the default, and a channel whose configuration
+packet sets the `order` bit uses gather order (writes in arrival order,
+reads at L_r(q)), which restores the order of a block that the standard's
+transmitter interleaved. Which order the DRAM data needs is the customer's
+decision.
 
 ## Layout of the repository
 
