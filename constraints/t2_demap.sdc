@@ -111,13 +111,10 @@ set_output_delay {*}$aclk_outside -min 0 -add_delay $scan_outputs
 
 # resets
 # rst_n and aresetn are asynchronous and enter two-flop synchronizers (and,
-# for aresetn, the AND gates on m_axi_arvalid and m_axi_rready). They carry
-# the port budget of their own clock, so no endpoint is left unclocked, and
-# the bound below takes over.
-set_input_delay {*}$clk_outside -max $other_budget [get_ports rst_n]
-set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$aclk_outside -max $other_budget [get_ports aresetn]
-set_input_delay {*}$aclk_outside -min 0 [get_ports aresetn]
+# for aresetn, the AND gates on m_axi_arvalid and m_axi_rready). They get no
+# input delay: a budget counted from the mean clock arrival would add the
+# tree's latency to a bound that ignores it. Every path from them is bounded
+# below instead.
 # Asynchronous reset pins are bounded to one clk period from the pin.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n aresetn}]
 # aresetn drives m_axi_arvalid and m_axi_rready low through one AND gate, so
