@@ -26,9 +26,13 @@ module t2_demap_tb;
   localparam logic [7:0] OP_CORE_PULSE = 8'h0B;
   localparam logic [7:0] OP_FABRIC_PULSE = 8'h0C;
   localparam logic [7:0] OP_EXPECT_BEATS = 8'h0D;
+  localparam logic [7:0] OP_FABRIC_TWO_EDGES = 8'h0E;
 
   // a clk edge at most this long before the aclk edge that starts a one-edge rst_n pulse
   localparam real PULSE_PHASE_NS = 0.1;
+
+  // distance from an aclk edge to either end of a two-edge aresetn pulse
+  localparam real PULSE_MARGIN_NS = 0.05;
 
   // run options
   string test_name;
@@ -501,8 +505,9 @@ module t2_demap_tb;
   logic burst_switch_pending;
   logic core_recovering;
   int core_target;
-  logic [1:0] fabric_sync;
+  logic [2:0] fabric_samples;
   logic fabric_hold;
+  logic fabric_in_reset;
   int fabric_jump_request;
   int fabric_jump_done;
   int fabric_target;
@@ -523,8 +528,9 @@ module t2_demap_tb;
     core_exited = 1'b0;
     burst_switch_pending = 1'b0;
     core_recovering = 1'b0;
-    fabric_sync = 2'b11;
+    fabric_samples = 3'b000;
     fabric_hold = 1'b1;
+    fabric_in_reset = 1'b1;
     fabric_jump_request = 0;
     fabric_jump_done = 0;
     address_held = 1'b0;
@@ -536,10 +542,11 @@ module t2_demap_tb;
     end
   end
 
-  // Arvalid and rready fall with aresetn, without a clock edge. Once an aclk edge has seen the
-  // pin low they stay low until the fabric side leaves reset, at the earliest on the first
-  // aclk edge whose synchronizer output is high again. A rise in between is caught even where
-  // no edge samples it.
+  // Arvalid and rready fall with aresetn, without a clock edge, and stay low while the fabric
+  // side is in reset. Its synchronizer catches the pin at the second aclk edge after the fall,
+  // and it leaves reset at the earliest on the third edge that sees the pin high again. After
+  // a pulse over a single aclk edge both outputs may follow the fabric side from the rise of
+  // the pin up to the second edge. A rise between edges is caught too.
   always @(negedge aresetn) begin
     #1ps;
     if (m_axi_arvalid || m_axi_rready) begin
@@ -557,17 +564,21 @@ module t2_demap_tb;
   always @(posedge aclk) begin
     aclk_cycle++;
     aclk_rise = $realtime;
-    if ((fabric_hold || !aresetn) && (m_axi_arvalid || m_axi_rready)) begin
+
+    // outputs launched by the edge before
+    fabric_in_reset = fabric_hold || !aresetn;
+    if (fabric_in_reset && (m_axi_arvalid || m_axi_rready)) begin
       fail($sformatf("arvalid %b rready %b before the fabric side left reset (aresetn %b)", m_axi_arvalid, m_axi_rready, aresetn));
     end
-    if (!aresetn) begin
-      fabric_hold = 1'b1;
-    end else if (fabric_sync == 2'b11) begin
-      fabric_hold = 1'b0;
-    end
-    fabric_sync = {fabric_sync[0], aresetn};
 
-    if (!aresetn) begin
+    // Outputs launched from this edge must be low while the synchronizer output (the pin one
+    // edge ago) is low, and at the edge after, where the flops take their reset values.
+    fabric_samples = {fabric_samples[1:0], aresetn};
+    fabric_hold = !fabric_samples[1] || !fabric_samples[2];
+
+    // The channels restart with the fabric side. Nothing moves meanwhile, since both outputs
+    // are low, and an arvalid raised after a one-edge pulse may drop without arready.
+    if (fabric_in_reset) begin
       if (fabric_jump_done != fabric_jump_request) begin
         request_index = fabric_target;
         fabric_jump_done = fabric_jump_request;
@@ -786,10 +797,11 @@ module t2_demap_tb;
   int clk_edges;
   int aclk_edges;
 
+  // A negative count wanted accepts any number of edges.
   task automatic check_pulse(input string pin, input int clk_count, input int aclk_count, input int clk_wanted, input int aclk_wanted);
     $display("BENCH INFO %0.3f ns: %s high again after %0.3f ns, over %0d clk and %0d aclk rising edges",
              $realtime / 1ns, pin, ($realtime - pulse_start) / 1ns, clk_count, aclk_count);
-    if (clk_count != clk_wanted || aclk_count != aclk_wanted) begin
+    if ((clk_wanted >= 0 && clk_count != clk_wanted) || (aclk_wanted >= 0 && aclk_count != aclk_wanted)) begin
       fail($sformatf("%s pulse held %0d clk and %0d aclk edges, not %0d and %0d", pin, clk_count, aclk_count, clk_wanted, aclk_wanted));
     end
   endtask
@@ -857,6 +869,23 @@ module t2_demap_tb;
     #(clk_rise + (clk_period_ns - 0.002) * 1ns - $realtime);
     aresetn = 1'b1;
     check_pulse("aresetn", clk_cycle - clk_edges, aclk_cycle - aclk_edges, 0, 1);
+    @(negedge clk);
+  endtask
+
+  // The pulse falls just before an aclk edge and rises just after the next one, the shortest
+  // that holds two aclk edges. The fabric side catches it at the second edge, before the pin
+  // rises, so arvalid and rready must stay low from the fall to the end of the fabric reset.
+  task automatic fabric_two_edge_pulse(input logic [63:0] data);
+    @(posedge aclk);
+    #((aclk_period_ns - PULSE_MARGIN_NS) * 1ns);
+    start_fabric_reset(data, "two aclk edges");
+    pulse_start = $realtime;
+    clk_edges = clk_cycle;
+    aclk_edges = aclk_cycle;
+    repeat (2) @(posedge aclk);
+    #(PULSE_MARGIN_NS * 1ns);
+    aresetn = 1'b1;
+    check_pulse("aresetn", clk_cycle - clk_edges, aclk_cycle - aclk_edges, -1, 2);
     @(negedge clk);
   endtask
 
@@ -937,6 +966,7 @@ module t2_demap_tb;
         OP_FABRIC_RESET: fabric_reset(data);
         OP_CORE_PULSE: core_pulse(data);
         OP_FABRIC_PULSE: fabric_pulse(data);
+        OP_FABRIC_TWO_EDGES: fabric_two_edge_pulse(data);
         OP_EXPECT_BEATS: expect_beats(int'(data[23:0]), int'(data[47:24]));
         OP_FIGURE: report_figure(data);
         default: fail($sformatf("unknown script operation %02h at line %0d", code, pc));

@@ -30,6 +30,7 @@ OP_WAIT_REQUESTED = 0x0A
 OP_CORE_PULSE = 0x0B
 OP_FABRIC_PULSE = 0x0C
 OP_EXPECT_BEATS = 0x0D
+OP_FABRIC_TWO_EDGES = 0x0E
 
 NO_BLOCK = 0xFFFFFF
 PREFETCH_BEATS = 16
@@ -179,6 +180,9 @@ class Case:
 
     def fabric_pulse(self, refetch_block, cut_block):
         self.op(OP_FABRIC_PULSE, self.blocks[refetch_block]["ar_start"] | (cut_block << 24))
+
+    def fabric_two_edge_pulse(self, refetch_block, cut_block):
+        self.op(OP_FABRIC_TWO_EDGES, self.blocks[refetch_block]["ar_start"] | (cut_block << 24))
 
     def expect_beats(self, low, high):
         self.op(OP_EXPECT_BEATS, low | (high << 24))
@@ -624,6 +628,16 @@ def fabric_pulse(seed):
     case.wait_returned(filling, 300)
     case.fabric_pulse(refetched, filling)
     case.block(11, 24, 5400)
+
+    # the shortest pulse over two aclk edges, again in the middle of a fill
+    case.wait_beats(case.end_of(len(case.blocks) - 1))
+    case.block(11, 25, 8100)
+    filling = case.block(12, 26, 8103, cut=True)
+    refetched = case.block(11, 27, 10800)
+    case.block(12, 28, 12153)
+    case.wait_returned(filling, 300)
+    case.fabric_two_edge_pulse(refetched, filling)
+    case.block(11, 29, 13500)
     return case
 
 

@@ -17,7 +17,7 @@ root, with `+test=<run>`. It reads the five files of that run with `$readmemh`.
 | `shared_beats` | 2,025-cell blocks at consecutive offsets sharing beats, an error response on one beat, unconfigured and out-of-range channels, ignored words, a block that wraps at the top of the address space, and configuration packets against queued and draining blocks of their channel |
 | `core_reset` | `rst_n` alone with bursts outstanding, a descriptor offered in the first cycle after it (its channel is unconfigured again), then new blocks, then `rst_n` low for just under a `clk` period, over a single `clk` edge and no `aclk` edge, in the middle of a fill, followed by descriptors for channels configured before it, for channels 28 and 31, and new blocks |
 | `fabric_reset` | `aresetn` alone while a block drains (the queued block fetches again), then while a block fills (that block leaves as zero LLRs with the error flag), each followed by a command word in the first cycle after it, then while a block drains with the first 16 beats of the next block already returned |
-| `fabric_pulse` | `aresetn` low for just under a `clk` period, over a single `aclk` edge and no `clk` edge, in the middle of a fill: the filling block leaves as zero LLRs with the error flag and the queued blocks fetch again |
+| `fabric_pulse` | `aresetn` low for just under a `clk` period, over a single `aclk` edge and no `clk` edge, in the middle of a fill: the filling block leaves as zero LLRs with the error flag and the queued blocks fetch again. Then the same in a later fill with `aresetn` low from 50 ps before an `aclk` edge to 50 ps after the next, the shortest pulse over two `aclk` edges |
 | `gather` | channels in gather order (`order` = 1) with blocks interleaved by the standard's transmitter, g[L_r(q)] = d[q], so that the LLRs leave in the order of d: every constellation with and without rotation on 16K blocks, a 64K QPSK block (15-bit interleaver), random shifts and one of N_cells-1, erased cells and points, an error response, and packets that switch the order of a channel while one of its blocks is queued |
 
 Besides the LLR beats and the DRAM requests themselves, the testbench checks two
@@ -28,14 +28,16 @@ to its first 16 beats while the first one drains. A block queued while
 from its first to its last beat may be at most N_cells cycles (three times that
 for 256-QAM) plus 64.
 
-The reset checks follow the pins. Each pin passes a two-flop synchronizer in its own
-domain. `cmd_ready` and `llr_valid` must therefore be low as launched by every `clk` edge from
-the second one after `rst_n` falls up to the second one that sees it high again.
-`m_axi_arvalid` and `m_axi_rready` must be low whenever `aresetn` is low and, once an `aclk`
-edge has seen it low, until the second `aclk` edge that sees it high again. The bench checks
-this at every `aclk` edge and at every rise of either signal. The handshakes between the
-domains may hold a side in reset for up to 25 ns after either pin rises, so during that time
-a command word may wait for `cmd_ready`, and after `rst_n` an LLR beat may be withdrawn.
+The reset checks follow the pins. Each pin passes a two-flop synchronizer in its own domain.
+`cmd_ready` and `llr_valid` must therefore be low as launched by every `clk` edge from the
+second one after `rst_n` falls up to the second one that sees it high again. `m_axi_arvalid`
+and `m_axi_rready` must be low whenever `aresetn` is low, and as launched by every `aclk` edge
+from the second one after `aresetn` falls up to the second one that sees it high again. A
+pulse over a single `aclk` edge leaves a gap between its end and the second edge, in which
+both outputs may follow the fabric side. A pulse over two or more edges leaves none. The bench
+checks this at every `aclk` edge and at every rise of either signal. The handshakes between
+the domains may hold a side in reset for up to 25 ns after either pin rises, so during that
+time a command word may wait for `cmd_ready`, and after `rst_n` an LLR beat may be withdrawn.
 After it `cmd_ready` must be high, unless four words have been taken since the reset. Blocks
 sent before a core reset may still deliver beats and raise bursts until the core side takes
 its first command word after it (or 25 ns after the pin rises). The first burst after that
@@ -74,4 +76,5 @@ operations are listed below.
 | 0b | pulse `rst_n` over one `clk` edge once two bursts are outstanding | as for 06, without the length |
 | 0c | pulse `aresetn` over one `aclk` edge and no `clk` edge | as for 07, without the length |
 | 0d | check the number of LLR beats out, for example that a block is draining or still queued | least [23:0], one more than the most [47:24] |
+| 0e | pulse `aresetn` over exactly two `aclk` edges | as for 07, without the length |
 | 00 | end of script | |
