@@ -839,8 +839,8 @@ module t2_demap_tb;
                        cut, requested[cut], block_request_count[cut], returned[cut]));
       end
     end
-    $display("BENCH INFO %0.3f ns: aresetn low for %s at LLR beat %0d, request %0d, %0d bursts outstanding",
-             $realtime / 1ns, length, beat_index, request_index, outstanding);
+    $display("BENCH INFO %0.3f ns: aresetn low for %s at LLR beat %0d, request %0d, %0d bursts outstanding, arvalid %b",
+             $realtime / 1ns, length, beat_index, request_index, outstanding, m_axi_arvalid);
     fabric_target = int'(data[23:0]);
     fabric_jump_request++;
     aresetn = 1'b0;
@@ -855,12 +855,13 @@ module t2_demap_tb;
   endtask
 
   // The pulse starts just after a clk edge that has an aclk edge before the next one, and
-  // ends just before that next clk edge, so it holds one aclk edge and no clk edge.
+  // ends just before that next clk edge, so it holds one aclk edge and no clk edge. With bit 48
+  // set it also waits for a burst address on the port.
   task automatic fabric_pulse(input logic [63:0] data);
     do begin
       @(posedge clk);
       #1ps;
-    end while (aclk_rise + aclk_period_ns * 1ns > clk_rise + (clk_period_ns - 0.01) * 1ns);
+    end while (aclk_rise + aclk_period_ns * 1ns > clk_rise + (clk_period_ns - 0.01) * 1ns || (data[48] && !m_axi_arvalid));
     start_fabric_reset(data, "one aclk edge");
     pulse_start = $realtime;
     clk_edges = clk_cycle;
@@ -876,8 +877,11 @@ module t2_demap_tb;
   // that holds two aclk edges. The fabric side catches it at the second edge, before the pin
   // rises, so arvalid and rready must stay low from the fall to the end of the fabric reset.
   task automatic fabric_two_edge_pulse(input logic [63:0] data);
-    @(posedge aclk);
-    #((aclk_period_ns - PULSE_MARGIN_NS) * 1ns);
+    do begin
+      @(posedge aclk);
+      #1ps;
+    end while (data[48] && !m_axi_arvalid);
+    #((aclk_period_ns - PULSE_MARGIN_NS) * 1ns - 1ps);
     start_fabric_reset(data, "two aclk edges");
     pulse_start = $realtime;
     clk_edges = clk_cycle;

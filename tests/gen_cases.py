@@ -178,11 +178,13 @@ class Case:
         self.op(OP_CORE_PULSE, len(self.llr) | (len(self.ar) << 24))
         self.table.clear()
 
-    def fabric_pulse(self, refetch_block, cut_block):
-        self.op(OP_FABRIC_PULSE, self.blocks[refetch_block]["ar_start"] | (cut_block << 24))
+    def fabric_pulse(self, refetch_block, cut_block, address_waiting=False):
+        data = self.blocks[refetch_block]["ar_start"] | (cut_block << 24) | (int(address_waiting) << 48)
+        self.op(OP_FABRIC_PULSE, data)
 
-    def fabric_two_edge_pulse(self, refetch_block, cut_block):
-        self.op(OP_FABRIC_TWO_EDGES, self.blocks[refetch_block]["ar_start"] | (cut_block << 24))
+    def fabric_two_edge_pulse(self, refetch_block, cut_block, address_waiting=False):
+        data = self.blocks[refetch_block]["ar_start"] | (cut_block << 24) | (int(address_waiting) << 48)
+        self.op(OP_FABRIC_TWO_EDGES, data)
 
     def expect_beats(self, low, high):
         self.op(OP_EXPECT_BEATS, low | (high << 24))
@@ -629,15 +631,31 @@ def fabric_pulse(seed):
     case.fabric_pulse(refetched, filling)
     case.block(11, 24, 5400)
 
-    # the shortest pulse over two aclk edges, again in the middle of a fill
+    # The next two pulses start while a burst address waits for arready, so that arvalid
+    # would show in the window after them as well as rready.
+    case.setup(latency_ns=150, jitter_ns=100, arready=25)
+
+    # the shortest pulse over two aclk edges, in the middle of a fill
     case.wait_beats(case.end_of(len(case.blocks) - 1))
     case.block(11, 25, 8100)
     filling = case.block(12, 26, 8103, cut=True)
     refetched = case.block(11, 27, 10800)
     case.block(12, 28, 12153)
     case.wait_returned(filling, 300)
-    case.fabric_two_edge_pulse(refetched, filling)
+    case.fabric_two_edge_pulse(refetched, filling, address_waiting=True)
     case.block(11, 29, 13500)
+
+    # one aclk edge again
+    case.wait_beats(case.end_of(len(case.blocks) - 1))
+    case.config(13, 2, True, False, 45, 0x74020000)
+    case.config(14, 1, False, False, 25, 0x74030000)
+    case.block(13, 30, 0)
+    filling = case.block(14, 31, 3, cut=True)
+    refetched = case.block(13, 32, 2700)
+    case.block(14, 33, 4053)
+    case.wait_returned(filling, 300)
+    case.fabric_pulse(refetched, filling, address_waiting=True)
+    case.block(13, 34, 5400)
     return case
 
 

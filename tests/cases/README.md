@@ -17,7 +17,7 @@ root, with `+test=<run>`. It reads the five files of that run with `$readmemh`.
 | `shared_beats` | 2,025-cell blocks at consecutive offsets sharing beats, an error response on one beat, unconfigured and out-of-range channels, ignored words, a block that wraps at the top of the address space, and configuration packets against queued and draining blocks of their channel |
 | `core_reset` | `rst_n` alone with bursts outstanding, a descriptor offered in the first cycle after it (its channel is unconfigured again), then new blocks, then `rst_n` low for just under a `clk` period, over a single `clk` edge and no `aclk` edge, in the middle of a fill, followed by descriptors for channels configured before it, for channels 28 and 31, and new blocks |
 | `fabric_reset` | `aresetn` alone while a block drains (the queued block fetches again), then while a block fills (that block leaves as zero LLRs with the error flag), each followed by a command word in the first cycle after it, then while a block drains with the first 16 beats of the next block already returned |
-| `fabric_pulse` | `aresetn` low for just under a `clk` period, over a single `aclk` edge and no `clk` edge, in the middle of a fill: the filling block leaves as zero LLRs with the error flag and the queued blocks fetch again. Then the same in a later fill with `aresetn` low from 50 ps before an `aclk` edge to 50 ps after the next, the shortest pulse over two `aclk` edges |
+| `fabric_pulse` | `aresetn` low for just under a `clk` period, over a single `aclk` edge and no `clk` edge, in the middle of a fill: the filling block leaves as zero LLRs with the error flag and the queued blocks fetch again. Then the same in a later fill with `aresetn` low from 50 ps before an `aclk` edge to 50 ps after the next, the shortest pulse over two `aclk` edges, and once more over one `aclk` edge. These two start while a burst address waits for `arready` (25% of cycles) |
 | `gather` | channels in gather order (`order` = 1) with blocks interleaved by the standard's transmitter, g[L_r(q)] = d[q], so that the LLRs leave in the order of d: every constellation with and without rotation on 16K blocks, a 64K QPSK block (15-bit interleaver), random shifts and one of N_cells-1, erased cells and points, an error response, and packets that switch the order of a channel while one of its blocks is queued |
 
 Besides the LLR beats and the DRAM requests themselves, the testbench checks two
@@ -74,7 +74,7 @@ operations are listed below.
 | 09 | print the throughput figure | first block [15:0], last block [31:16], cells in between [63:32] |
 | 0a | wait for DRAM beat requests of a block | block [23:0], count [47:24] |
 | 0b | pulse `rst_n` over one `clk` edge once two bursts are outstanding | as for 06, without the length |
-| 0c | pulse `aresetn` over one `aclk` edge and no `clk` edge | as for 07, without the length |
+| 0c | pulse `aresetn` over one `aclk` edge and no `clk` edge | as for 07, without the length, and 1 in [48] to start only while `m_axi_arvalid` is high |
 | 0d | check the number of LLR beats out, for example that a block is draining or still queued | least [23:0], one more than the most [47:24] |
-| 0e | pulse `aresetn` over exactly two `aclk` edges | as for 07, without the length |
+| 0e | pulse `aresetn` over exactly two `aclk` edges | as for 0c |
 | 00 | end of script | |
