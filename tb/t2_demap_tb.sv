@@ -839,8 +839,8 @@ module t2_demap_tb;
                        cut, requested[cut], block_request_count[cut], returned[cut]));
       end
     end
-    $display("BENCH INFO %0.3f ns: aresetn low for %s at LLR beat %0d, request %0d, %0d bursts outstanding, arvalid %b",
-             $realtime / 1ns, length, beat_index, request_index, outstanding, m_axi_arvalid);
+    $display("BENCH INFO %0.3f ns: aresetn low for %s at LLR beat %0d, request %0d, %0d bursts outstanding, arvalid %b arready %b",
+             $realtime / 1ns, length, beat_index, request_index, outstanding, m_axi_arvalid, m_axi_arready);
     fabric_target = int'(data[23:0]);
     fabric_jump_request++;
     aresetn = 1'b0;
@@ -854,14 +854,19 @@ module t2_demap_tb;
     @(negedge clk);
   endtask
 
+  // With bit 48 of its argument set, a pulse starts only while a burst address waits for
+  // arready, so that the address is still held when the pin rises.
+  function automatic bit address_wanted(input logic [63:0] data);
+    return data[48] && !(m_axi_arvalid && !m_axi_arready);
+  endfunction
+
   // The pulse starts just after a clk edge that has an aclk edge before the next one, and
-  // ends just before that next clk edge, so it holds one aclk edge and no clk edge. With bit 48
-  // set it also waits for a burst address on the port.
+  // ends just before that next clk edge, so it holds one aclk edge and no clk edge.
   task automatic fabric_pulse(input logic [63:0] data);
     do begin
       @(posedge clk);
       #1ps;
-    end while (aclk_rise + aclk_period_ns * 1ns > clk_rise + (clk_period_ns - 0.01) * 1ns || (data[48] && !m_axi_arvalid));
+    end while (aclk_rise + aclk_period_ns * 1ns > clk_rise + (clk_period_ns - 0.01) * 1ns || address_wanted(data));
     start_fabric_reset(data, "one aclk edge");
     pulse_start = $realtime;
     clk_edges = clk_cycle;
@@ -880,7 +885,7 @@ module t2_demap_tb;
     do begin
       @(posedge aclk);
       #1ps;
-    end while (data[48] && !m_axi_arvalid);
+    end while (address_wanted(data));
     #((aclk_period_ns - PULSE_MARGIN_NS) * 1ns - 1ps);
     start_fabric_reset(data, "two aclk edges");
     pulse_start = $realtime;

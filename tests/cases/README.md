@@ -74,7 +74,7 @@ operations are listed below.
 | 09 | print the throughput figure | first block [15:0], last block [31:16], cells in between [63:32] |
 | 0a | wait for DRAM beat requests of a block | block [23:0], count [47:24] |
 | 0b | pulse `rst_n` over one `clk` edge once two bursts are outstanding | as for 06, without the length |
-| 0c | pulse `aresetn` over one `aclk` edge and no `clk` edge | as for 07, without the length, and 1 in [48] to start only while `m_axi_arvalid` is high |
+| 0c | pulse `aresetn` over one `aclk` edge and no `clk` edge | as for 07, without the length, and 1 in [48] to start only while `m_axi_arvalid` is high and `m_axi_arready` low |
 | 0d | check the number of LLR beats out, for example that a block is draining or still queued | least [23:0], one more than the most [47:24] |
 | 0e | pulse `aresetn` over exactly two `aclk` edges | as for 0c |
 | 00 | end of script | |
