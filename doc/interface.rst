@@ -281,7 +281,10 @@ bits       name    meaning
 A block has an error when any of its beats had a nonzero ``rresp``, when its
 channel is unconfigured or above 27, or when it was cut by a fabric reset.
 A bank parity error found while the block drains sets the flag from the beat
-that holds the LLRs of the failing cell's point to the end of the block.
+that holds the LLRs of the point of the first drained cell whose bank word
+fails parity, to the end of the block. In gather order that cell can be the
+other cell of the faulty word, so the flag can start before the faulty cell's
+own point.
 
 Blocks leave in descriptor order. ``llr_valid`` stays high and the beat
 stays unchanged until ``llr_ready`` is high.
@@ -337,16 +340,18 @@ reset at most 25 ns after the pin rises. Flip-flops are reset synchronously.
   outstanding burst has returned.
 
 ``aresetn`` alone
-  ``m_axi_arvalid`` and ``m_axi_rready`` go low at once and stay low until
-  the fabric side leaves reset. Note that the fabric side is in reset only
-  from the second rising ``aclk`` edge of the pulse on, so a pulse with fewer
-  than two rising ``aclk`` edges lets the two outputs follow the fabric side
-  again from the end of the pulse until that second edge. AXI wants the
-  valid outputs low all through a reset, so ``aresetn`` must hold two rising
-  ``aclk`` edges (1.25 ns or more past the first edge) for the port to
-  follow the AXI rules. Bursts in flight are forgotten. On the core
-  side, a block whose fill had not finished is closed as erased: it leaves
-  as N_cells x m zero LLRs with the error flag on every beat. A block that was draining is unaffected and leaves unchanged. Queued
+  ``m_axi_arvalid`` and ``m_axi_rready`` go low at once and are low while
+  the pin is low. The fabric side is in reset from the second rising
+  ``aclk`` edge after the pin falls until the handshake ends, and both
+  outputs are low for all of that time. A pulse that holds two rising
+  ``aclk`` edges therefore keeps them low from its fall to the end of the
+  fabric reset. After a pulse with one rising edge they can follow the
+  fabric side from the rise of the pin until that second edge. AXI wants
+  ``arvalid`` low all through a reset, so ``aresetn`` must hold two rising
+  ``aclk`` edges for the port to keep the AXI rules. Bursts in flight are
+  forgotten. On the core side, a block whose fill had not finished is closed
+  as erased: it leaves as N_cells x m zero LLRs with the error flag on every
+  beat. A block that was draining is unaffected and leaves unchanged. Queued
   blocks keep their place and fetch their cells from the start once both
   resets have ended. This holds for the block after a draining one too: the
   beats that were requested for it during the drain, whether still in flight
