@@ -46,7 +46,7 @@ module demap
     block_ctx_t ctx;
   } point_info_t;
 
-  // what the label lookup needs, four stages after the select stage
+  // what the label lookup needs, five stages after the select stage
   typedef struct packed {
     logic [2:0] kind;
     logic [4:0] window;
@@ -248,6 +248,7 @@ module demap
 
   // stage valids, free clock
   logic select_valid;
+  logic offset_valid;
   logic square_valid;
   logic product_valid;
   logic total_valid;
@@ -261,6 +262,7 @@ module demap
   always_ff @(posedge clk) begin
     if (reset) begin
       select_valid <= 1'b0;
+      offset_valid <= 1'b0;
       square_valid <= 1'b0;
       product_valid <= 1'b0;
       total_valid <= 1'b0;
@@ -271,7 +273,8 @@ module demap
       scaled_valid <= 1'b0;
     end else if (advance) begin
       select_valid <= issue_valid;
-      square_valid <= select_valid;
+      offset_valid <= select_valid;
+      square_valid <= offset_valid;
       product_valid <= square_valid;
       total_valid <= product_valid;
       compare_valid <= total_valid;
@@ -284,6 +287,7 @@ module demap
 
   // stage clocks
   logic select_clk;
+  logic offset_clk;
   logic square_clk;
   logic product_clk;
   logic total_clk;
@@ -300,9 +304,16 @@ module demap
     .gated_clk  (select_clk)
   );
 
-  clock_gate u_square_gate (
+  clock_gate u_offset_gate (
     .clk        (clk),
     .enable     (advance && select_valid),
+    .test_enable(scan_en),
+    .gated_clk  (offset_clk)
+  );
+
+  clock_gate u_square_gate (
+    .clk        (clk),
+    .enable     (advance && offset_valid),
     .test_enable(scan_en),
     .gated_clk  (square_clk)
   );
@@ -358,11 +369,16 @@ module demap
 
   // beat settings along the distance stages
   label_slot_t select_slot;
+  label_slot_t offset_slot;
   label_slot_t square_slot;
   label_slot_t product_slot;
   label_slot_t total_slot;
   digit_t [2:0] select_digits_i;
   digit_t [2:0] select_digits_q;
+  digit_t [2:0] offset_digits_i;
+  digit_t [2:0] offset_digits_q;
+  logic offset_first_beat;
+  logic offset_last_beat;
   logic select_first_beat;
   logic select_last_beat;
   logic square_first_beat;
@@ -376,6 +392,7 @@ module demap
   logic merge_first_beat;
   logic merge_last_beat;
   point_info_t select_info;
+  point_info_t offset_info;
   point_info_t square_info;
   point_info_t product_info;
   point_info_t total_info;
@@ -396,11 +413,20 @@ module demap
     select_info <= issue_info;
   end
 
+  always_ff @(posedge offset_clk) begin
+    offset_slot <= select_slot;
+    offset_digits_i <= select_digits_i;
+    offset_digits_q <= select_digits_q;
+    offset_first_beat <= select_first_beat;
+    offset_last_beat <= select_last_beat;
+    offset_info <= select_info;
+  end
+
   always_ff @(posedge square_clk) begin
-    square_slot <= select_slot;
-    square_first_beat <= select_first_beat;
-    square_last_beat <= select_last_beat;
-    square_info <= select_info;
+    square_slot <= offset_slot;
+    square_first_beat <= offset_first_beat;
+    square_last_beat <= offset_last_beat;
+    square_info <= offset_info;
   end
 
   always_ff @(posedge product_clk) begin
@@ -434,6 +460,7 @@ module demap
       .NUM_DU(NUM_DU)
     ) u_distance_unit (
       .select_clk    (select_clk),
+      .offset_clk    (offset_clk),
       .square_clk    (square_clk),
       .product_clk   (product_clk),
       .total_clk     (total_clk),
@@ -443,8 +470,8 @@ module demap
       .select_window (issue_window),
       .sample_i      (issue_sample_i),
       .sample_q      (issue_sample_q),
-      .digits_i      (select_digits_i),
-      .digits_q      (select_digits_q),
+      .digits_i      (offset_digits_i),
+      .digits_q      (offset_digits_q),
       .label_kind    (total_slot.kind),
       .label_window  (total_slot.window),
       .label_cycle   (total_slot.cycle),

@@ -10,6 +10,7 @@ module distance_unit
   parameter int NUM_DU = 27
 ) (
   input  logic select_clk,
+  input  logic offset_clk,
   input  logic square_clk,
   input  logic product_clk,
   input  logic total_clk,
@@ -184,13 +185,13 @@ module distance_unit
   endfunction
 
   // select stage
+  // The lookup and the subtraction take a stage each. The phase and the
+  // samples drive every unit, and their buffer tree alone took about 275 ps
+  // of the select stage at placement.
   logic [15:0] point;
-  logic signed [8:0] difference_i;
-  logic signed [8:0] difference_q;
-  logic [6:0] offset_i_next;
-  logic [6:0] offset_q_next;
-  logic [6:0] offset_i;
-  logic [6:0] offset_q;
+  logic [15:0] point_q;
+  logic signed [7:0] sample_i_q;
+  logic signed [7:0] sample_q_q;
 
   // The phase is one-hot, so the lookup is an AND-OR over the few phases in use.
   always_comb begin
@@ -204,12 +205,26 @@ module distance_unit
     end
   end
 
-  assign difference_i = 9'(sample_i) - 9'(signed'(point[15:8]));
-  assign difference_q = 9'(sample_q) - 9'(signed'(point[7:0]));
+  always_ff @(posedge select_clk) begin
+    point_q <= point;
+    sample_i_q <= sample_i;
+    sample_q_q <= sample_q;
+  end
+
+  // offset stage
+  logic signed [8:0] difference_i;
+  logic signed [8:0] difference_q;
+  logic [6:0] offset_i_next;
+  logic [6:0] offset_q_next;
+  logic [6:0] offset_i;
+  logic [6:0] offset_q;
+
+  assign difference_i = 9'(sample_i_q) - 9'(signed'(point_q[15:8]));
+  assign difference_q = 9'(sample_q_q) - 9'(signed'(point_q[7:0]));
   assign offset_i_next = difference_i[8] ? 7'(-difference_i) : difference_i[6:0];
   assign offset_q_next = difference_q[8] ? 7'(-difference_q) : difference_q[6:0];
 
-  always_ff @(posedge select_clk) begin
+  always_ff @(posedge offset_clk) begin
     offset_i <= offset_i_next;
     offset_q <= offset_q_next;
   end
