@@ -111,10 +111,12 @@ set_output_delay {*}$aclk_outside -min 0 -add_delay $scan_outputs
 
 # resets
 # rst_n and aresetn are asynchronous and enter two-flop synchronizers (and,
-# for aresetn, the AND gates on m_axi_arvalid and m_axi_rready). They get no
-# input delay: a budget counted from the mean clock arrival would add the
-# tree's latency to a bound that ignores it. Every path from them is bounded
-# below instead.
+# for aresetn, the AND gates on m_axi_arvalid and m_axi_rready). Their input
+# delay is zero against the bare clock, only so that the timer counts the
+# synchronizers as constrained. A budget counted from the mean clock arrival
+# would add the tree's latency to the bound below, which ignores latency.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock aclk [get_ports aresetn]
 # Asynchronous reset pins are bounded to one clk period from the pin.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n aresetn}]
 # aresetn drives m_axi_arvalid and m_axi_rready low through one AND gate, so
