@@ -164,6 +164,14 @@ check-floorplan-bad:
 		echo "error: the checker passed a bad floorplan" >&2; exit 1; fi; \
 	echo "the checker failed the bad floorplan, as it must"
 
+# Four-state reset check of a gate-level netlist in Icarus. XPROP_NO_RST_N=1
+# leaves rst_n high at power-up, against the reset rules, and must fail.
+XPROP_NETLIST ?= $(RESULTS)/1_synth.v
+.PHONY: xprop
+xprop:
+	scripts/xprop_sim.sh $(XPROP_NETLIST) $(BUILD)/xprop$(if $(filter 1,$(XPROP_NO_RST_N)),_no_rst_n) \
+		$(if $(filter 1,$(XPROP_NO_RST_N)),--no-power-up-rst-n)
+
 signoff-early:
 	signoff run signoff/t2_demap.toml --early $(or $(EARLY_INPUT),$(RESULTS)/3_place.odb) \
 		--out $(PROJECT)/build/signoff-early
