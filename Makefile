@@ -167,10 +167,19 @@ check-floorplan-bad:
 # Four-state reset check of a gate-level netlist in Icarus. XPROP_NO_RST_N=1
 # leaves rst_n high at power-up, against the reset rules, and must fail.
 XPROP_NETLIST ?= $(RESULTS)/1_synth.v
-.PHONY: xprop
+.PHONY: xprop scan-sim
 xprop:
 	scripts/xprop_sim.sh $(XPROP_NETLIST) $(BUILD)/xprop$(if $(filter 1,$(XPROP_NO_RST_N)),_no_rst_n) \
 		$(if $(filter 1,$(XPROP_NO_RST_N)),--no-power-up-rst-n)
+
+# Shift through every scan chain of a placed or routed database, or of a
+# netlist written from one. CUT_CHAIN=N leaves the SI pin of the first flop of
+# chain N open and must fail.
+SCAN_INPUT ?= $(RESULTS)/3_place.odb
+SCAN_CHAINS ?= $(dir $(SCAN_INPUT))../reports/scan_chains.txt
+scan-sim:
+	scripts/scan_sim.sh $(SCAN_INPUT) $(BUILD)/scan_sim$(if $(CUT_CHAIN),_cut$(CUT_CHAIN)) \
+		--chains $(SCAN_CHAINS) $(if $(CUT_CHAIN),--cut $(CUT_CHAIN))
 
 signoff-early:
 	signoff run signoff/t2_demap.toml --early $(or $(EARLY_INPUT),$(RESULTS)/3_place.odb) \
