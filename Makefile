@@ -50,6 +50,7 @@ SESSION = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(PROJECT)/$(2)
 .NOTPARALLEL:
 .PHONY: all ci signoff synth floorplan place cts route final gds ci-flow ci-check units place-timing \
 	check-floorplan check-floorplan-bad signoff-early floorplan-inputs rules \
+	clock-report clock-report-bad \
 	redo-floorplan redo-place redo-cts redo-route runtimes clean clean-place
 
 all: place
@@ -163,6 +164,28 @@ check-floorplan-bad:
 	if $(call SESSION,check_floorplan_bad,scripts/check_floorplan.tcl) CHECK_BAD_INPUT=1; then \
 		echo "error: the checker passed a bad floorplan" >&2; exit 1; fi; \
 	echo "the checker failed the bad floorplan, as it must"
+
+# Insertion delay and skew of both clocks, one session a corner:
+# make clock-report CLOCK_ODB=... [CLOCK_SPEF=...]
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+CLOCK_CORNERS ?= slow fast
+clock-report:
+	status=0; for corner in $(CLOCK_CORNERS); do \
+		$(call SESSION,clock_report_$$corner,scripts/clock_report.tcl) CLOCK_CORNER=$$corner \
+			CLOCK_ODB=$(abspath $(CLOCK_ODB)) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(abspath $(CLOCK_SPEF))) \
+			$(if $(CLOCK_BAD_INPUT),CLOCK_BAD_INPUT=$(CLOCK_BAD_INPUT)) || status=1; \
+	done; exit $$status
+
+# The report must fail with a chain of delay cells ahead of a bank's clock
+# pin, and fail by its verdict, not by an error on the way.
+clock-report-bad:
+	rm -f $(REPORTS)/clock_report_slow.txt
+	if $(MAKE) --no-print-directory clock-report CLOCK_CORNERS=slow CLOCK_BAD_INPUT=1; then \
+		echo "error: the clock report passed a delayed bank clock" >&2; exit 1; fi; \
+	grep "^FAIL: " $(REPORTS)/clock_report_slow.txt || \
+		{ echo "error: the clock report stopped without a verdict" >&2; exit 1; }; \
+	echo "the clock report failed the delayed bank clock, as it must"
 
 signoff-early:
 	signoff run signoff/t2_demap.toml --early $(or $(EARLY_INPUT),$(RESULTS)/3_place.odb) \
