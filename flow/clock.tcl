@@ -1,5 +1,109 @@
-# After the clock tree: port budgets against the tree, then repair
+# After the clock tree: SRAM clock pins onto leaf nets, port budgets against the tree, then repair
 
+source $::env(PRODUCT_RULES)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# A leaf net is gated when a clock gate stands between it and the port.
+proc clock_gated {net} {
+  set seen 0
+  while {$seen < 64} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] in $::product_rules(clock_gate_masters)} {
+      return 1
+    }
+    set input "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+    incr seen
+  }
+  return 0
+}
+
+# Each SRAM goes on the leaf net of its own controller's ungated flops (the
+# bank's bank_merge, or llr_fifo for the LLR memories) whose driver is
+# nearest its clock pin, so it is clocked at leaf latency and shares the
+# net with registers.
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name ni $::product_rules(register_masters)} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^(g_bank\\?\[\d+\\?\]\.u_bank_merge)[./]} $name -> owner]
+    || [regexp {^(u_llr_fifo)[./]} $name -> owner]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && ![dict exists $leaf_nets $owner $net]} {
+      dict set leaf_nets $owner $net [expr {![clock_gated $net]}]
+    }
+  }
+}
+
+# Two SRAM pins on one leaf net would make it the slowest leaf, so a net
+# that already has one is taken only when there is no other.
+set sram_nets {}
+set connected 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] ne "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^(g_bank\\?\[\d+\\?\])\.u_bank[./]} $name -> bank]} {
+    set owner $bank.u_bank_merge
+  } elseif {[string match u_llr_fifo* $name]} {
+    set owner u_llr_fifo
+  } else {
+    utl::error FLW 752 "No controller known for the clock pin of $name."
+  }
+  lassign [$pin getAvgXY] ok pin_x pin_y
+  set best "NULL"
+  set best_distance 0
+  set best_shared 0
+  if {[dict exists $leaf_nets $owner]} {
+    dict for {net ungated} [dict get $leaf_nets $owner] {
+      set driver [$net getFirstOutput]
+      if {!$ungated || $driver eq "NULL"} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok driver_x driver_y
+      set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+      set shared [expr {[lsearch -exact $sram_nets $net] >= 0}]
+      if {$best eq "NULL" || $shared < $best_shared || ($shared == $best_shared && $distance < $best_distance)} {
+        set best $net
+        set best_distance $distance
+        set best_shared $shared
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 753 "$owner has no ungated leaf net for the clock pin of $name."
+  }
+  $pin connect $best
+  lappend sram_nets $best
+  incr connected
+  utl::info FLW 754 [format "%s clk on %s, driver %.1f um away." $name [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+utl::info FLW 755 "$connected SRAM clock pins on leaf nets."
+
+# shared settings, and the rule check with the SRAMs back on the clock
 source $::env(FLOW_DIR)/setup.tcl
 
 # The SDC counts port budgets from the mean arrival at the registers, which

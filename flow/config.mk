@@ -68,8 +68,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/setup.tcl
 # The tree is built with timing repair skipped, then the SDC is read again
 # so that port budgets follow the built tree, and only then is timing repaired.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/setup.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+# Clock buffers are SLVT, although LVT comes first for everything else.
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
 export CTS_BUF_DISTANCE = 60
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
