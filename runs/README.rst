@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each flow run that decided something. Times are at SS with 5%
-OCV and ideal clocks. Cell counts are from synthesis. The records beside this
+OCV and ideal clocks, at detailed placement. Cell counts are from synthesis. The records beside this
 file give the reports and what followed.
 
 .. list-table::
@@ -48,6 +48,36 @@ file give the reports and what followed.
      - not run
      - 113,420
      - 53.1%
+   * - sum
+     - ``032bafd``
+     - global routing (stopped)
+     - +0.7 ps (placed)
+     - 0
+     - met
+     - 0 (global route)
+     - not run
+     - 114,120
+     - 53.0%
+   * - gather
+     - ``49d7b6d``
+     - detailed placement
+     - -59.7 ps
+     - -456 ps
+     - met
+     - not routed
+     - not run
+     - 115,780
+     - 53.0%
+   * - select
+     - ``1a1f720``
+     - detailed placement
+     - +23.2 ps
+     - 0
+     - met
+     - not routed
+     - not run
+     - 116,632
+     - 53.0%
 
 ``t2_demap_layout.png`` is written by ``make picture`` from the detailed
 placement of run ``ci``. Blue cells are free, green cells belong to the bank
