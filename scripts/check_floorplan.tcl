@@ -246,8 +246,10 @@ foreach net [$block getNets] {
       }
       set layer [$box getTechLayer]
       if {$supply} {
-        # Via landings of the stacks are allowed, straps are not.
-        if {[$box getDX] > 0.5 * $dbu && [$box getDY] > 0.5 * $dbu || max([$box getDX], [$box getDY]) > 1.0 * $dbu} {
+        # Via landings and jogs of the stacks are allowed, straps are not. The
+        # grid jogs at most 1.6 um between via centres on M5, so a shape up to
+        # 2 um long is part of a stack.
+        if {[$box getDX] > 0.5 * $dbu && [$box getDY] > 0.5 * $dbu || max([$box getDX], [$box getDY]) > 2.0 * $dbu} {
           dict set supply_layers [$layer getName] 1
         }
       } else {
