@@ -110,6 +110,14 @@ source $::env(FLOW_DIR)/setup.tcl
 # exists only now. It is read again with the tree marked as built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+
+# From here the flow times only the functional clocks, where a scan input's
+# budget, counted from the tree's mean arrival, meets the crossing bound of
+# the SDC, which ignores latency (-205 ps at scan_in[11] on the tree of
+# 1a1f720). Scan inputs serve only the 200 MHz shift, which sign-off times in
+# its own mode, so the flow keeps their hold checks alone. The stages after
+# this one read the constraints saved with the tree, this line included.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 estimate_parasitics -placement
 
 repair_timing_helper
