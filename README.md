@@ -13,30 +13,35 @@ level in ASAP7 with a 1.06 GHz core clock and an 800 MHz fabric clock.
 ![Placed t2_demap: bank wall with four channels, demapper in the south-east, LLR macros on the east edge](runs/t2_demap_layout.png)
 
 **State.** The block is not signed off. The RTL, the testbench and the flow
-through detailed placement are in place. The clock tree, routing, GDS and a
-whole sign-off run are the next step, and every check that they need stands in
-`signoff/pending`. The figures below come from commit `167aec0` (the CI run of
-that commit, continued to detailed placement), unless a row says otherwise.
+through the clock tree are in place, and placed timing at SS meets the 5%
+goal in both clocks. The clock tree misses its skew and insertion targets,
+its hold repair adds about 14,000 buffers, and no run has yet finished
+detailed routing, so there is no GDS and no whole sign-off run. Every check
+that needs them stands in `signoff/pending`. RTL freeze has not been
+declared. The figures below come from commit `1a1f720` (run `select` in
+`runs/`), unless a row says otherwise.
 
 ## Targets
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | -60.3 ps, TNS -696 ps, 37 endpoints, all in the demapper: missed | `make place`, ideal clocks |
-| fabric clock, setup at SS | 1.25 ns | met, worst +381.6 ps | `make place`, ideal clocks |
-| hold at SS and FF | met | not measured | needs the clock tree |
+| core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | met, worst +23.2 ps | `make place`, ideal clocks |
+| fabric clock, setup at SS | 1.25 ns | met, worst +184.6 ps | `make place`, ideal clocks |
+| hold at SS and FF | met | after the tree, -59.5 ps left at the LLR SRAM inputs with 14,266 hold buffers; not timed by sign-off | `make cts`, estimated parasitics |
 | uncertainty, port budgets, derates | 28/38 ps setup, 8 ps hold; 425/470/500 ps; 5% and 10% on SRAMs | in the SDC; `signoff --early` sdc, constrained and exceptions pass | CI |
 | modes | func and 200 MHz shift | both in one SDC; shift timed only by `signoff --early` | CI |
-| scan | full scan | 16 chains, 14 on clk (826 to 827 flops), 2 on aclk (866) | `make check-floorplan` |
-| clock gating | gated groups as planned | 180 clock gates | `make units` |
-| skew, insertion delay | 80 ps, 350 ps | not measured | needs the clock tree |
-| SLVT share | at most 32% | 16.5% after global placement | `make check-vt` |
-| outline | 1.2:1 at 52% | 314.6 x 262.4 um (1.20:1), 53.1% after detailed placement | `make check-floorplan` |
+| scan | full scan | 16 chains, 14 on clk (966 to 967 flops), 2 on aclk (868) | `make check-floorplan` |
+| scan shift | every chain shifts | 16 chains pass, a cut chain fails (commit `032bafd`, placed and clock-tree databases) | `make scan-sim` |
+| no unknown control output after reset | four-state simulation | pass on the synthesized netlist; fails without the power-up `rst_n` | `make xprop` |
+| clock gating | gated groups as planned | 185 clock gates in the RTL, 249 after large gates are split for the tree | `make units`, `make clock-report` |
+| skew, insertion delay | 80 ps, 350 ps | clk 109 ps and 516 ps at SS, 98 ps and 388 ps at FF; aclk 18 ps and 253 ps at SS: missed | `make clock-report`, clock-tree database |
+| SLVT share | at most 32% | 17.2% after detailed placement | `make check-vt` |
+| outline | 1.2:1 at 52% | 317.3 x 264.6 um (1.20:1), 53.0% after detailed placement | `make check-floorplan` |
 | pin sides, macro orientation | AXI north, command west, LLR east | pass | `make check-floorplan` |
 | IR drop | 2% per rail | not measured | needs the routed database |
 | throughput | 280 256-QAM cells per 1,000 cycles | 296 | bench run `test=workload` |
-| size | about 50,000 placed cells | 113,420 synthesized | `make units`; open, see the plan |
-| DRC, LVS, routing | clean | not run | needs routing |
+| size | about 50,000 placed cells | 116,632 synthesized, 113,240 placed before the tree | `make units`; open, see the plan |
+| DRC, LVS, routing | clean | global routing without overflow; detailed routing not finished | needs routing |
 
 ## Open question for the customer
 
@@ -76,8 +81,11 @@ this repository.
 | --- | --- |
 | `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml`; the stages after placement have not been run yet |
+| `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml`; no run has reached the GDS yet |
 | `make check-floorplan`, `make check-vt`, `make picture` | the floorplan and scan check, the SLVT share and the layout picture, on the placed database |
+| `make clock-report`, `make clock-report-bad` | skew and insertion delay of each clock at each corner, and the same with a planted late bank clock, which must fail |
+| `make check-rules`, `make check-rules-bad` | the product rules on a routed database, and the same with one planted violation of each, which must fail |
+| `make xprop`, `make scan-sim` | four-state reset simulation of a netlist and a shift through every scan chain, both in Icarus |
 
 The design is one flat level, so there is no flat-timing script across a
 hierarchy.
