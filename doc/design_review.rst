@@ -151,8 +151,9 @@ stood.
        and ready outputs are also held low by the caught fabric reset.
      - Bench runs ``test=core_reset`` (one-edge ``rst_n`` pulse) and
        ``test=fabric_pulse`` (``aresetn`` pulse between two ``clk`` edges).
-       Both failed on the design before the handshake. ``core_reset``
-       passes now.
+       Both failed on the design before the handshake, and both pass now.
+       ``fabric_pulse`` also holds ``m_axi_arvalid`` and ``m_axi_rready`` to
+       the edges that the interface document gives around a short pulse.
    * - DR14
      - A descriptor for an unconfigured channel has no FEC length, so the
        length of its error block depends on what a cleared table entry
