@@ -32,9 +32,9 @@ proc clock_gated {net} {
   return 0
 }
 
-# Each SRAM goes on the leaf net of its own controller's ungated flops (the
-# bank's bank_merge, or llr_fifo for the LLR memories) whose driver is
-# nearest its clock pin, so it is clocked at leaf latency and shares the
+# Each SRAM is clocked from the leaf of its own controller's ungated flops
+# (the bank's bank_merge, or llr_fifo for the LLR memories) whose driver is
+# nearest its clock pin, so it is clocked at leaf latency and shares its
 # net with registers.
 set leaf_nets [dict create]
 foreach inst [$block getInsts] {
@@ -52,9 +52,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Two SRAM pins on one leaf net would make it the slowest leaf, so a net
-# that already has one is taken only when there is no other.
-set sram_nets {}
+# The SRAM pin is 25 fF and often 40 to 80 um from that driver, so it
+# would end up 20 to 60 ps after its net's flops. It gets a leaf buffer of
+# its own instead: a copy of the chosen leaf's driver, fed from the same
+# net and placed in the lane beside the SRAM's pins, which takes over the
+# SRAM pin and the four flops of the controller nearest to it.
+set moved_flops 4
+set lane [expr {round(2.0 * $dbu)}]
 set connected 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -75,7 +79,6 @@ foreach inst [$block getInsts] {
   lassign [$pin getAvgXY] ok pin_x pin_y
   set best "NULL"
   set best_distance 0
-  set best_shared 0
   if {[dict exists $leaf_nets $owner]} {
     dict for {net ungated} [dict get $leaf_nets $owner] {
       set driver [$net getFirstOutput]
@@ -84,24 +87,54 @@ foreach inst [$block getInsts] {
       }
       lassign [$driver getAvgXY] ok driver_x driver_y
       set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-      set shared [expr {[lsearch -exact $sram_nets $net] >= 0}]
-      if {$best eq "NULL" || $shared < $best_shared || ($shared == $best_shared && $distance < $best_distance)} {
+      if {$best eq "NULL" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
-        set best_shared $shared
       }
     }
   }
   if {$best eq "NULL"} {
     utl::error FLW 753 "$owner has no ungated leaf net for the clock pin of $name."
   }
-  $pin connect $best
-  lappend sram_nets $best
+
+  # own leaf buffer beside the pin
+  set driver [[$best getFirstOutput] getInst]
+  set leaf [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_sram_$connected"]
+  set leaf_net [odb::dbNet_create $block "[$best getName]_sram_$connected"]
+  $leaf_net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$leaf findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$leaf getFirstOutput] connect $leaf_net
+  set box [$inst getBBox]
+  set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  $leaf setLocation [expr {$pin_x + $side * $lane - [[$leaf getMaster] getWidth] / 2}] $pin_y
+  $leaf setPlacementStatus PLACED
+
+  set flops {}
+  foreach iterm [$best getITerms] {
+    set flop [$iterm getInst]
+    if {[$iterm isInputSignal] && [string first $owner [$flop getName]] == 0
+      && [[$flop getMaster] getName] in $::product_rules(register_masters)} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend flops [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $iterm]
+    }
+  }
+  foreach entry [lrange [lsort -integer -index 0 $flops] 0 [expr {$moved_flops - 1}]] {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $pin connect $leaf_net
   incr connected
-  utl::info FLW 754 [format "%s clk on %s, driver %.1f um away." $name [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  utl::info FLW 754 [format "%s clk on its own leaf beside the pin, fed like %s (driver %.1f um away)." \
+    $name [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 utl::info FLW 755 "$connected SRAM clock pins on leaf nets."
+
+source $::env(FLOW_DIR)/clock_balance.tcl
 
 # shared settings, and the rule check with the SRAMs back on the clock
 source $::env(FLOW_DIR)/setup.tcl
