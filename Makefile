@@ -179,11 +179,12 @@ clock-report:
 
 # The report must fail with a chain of delay cells ahead of a bank's clock
 # pin, and fail by its verdict, not by an error on the way.
+CLOCK_BAD_CORNER ?= slow
 clock-report-bad:
-	rm -f $(REPORTS)/clock_report_slow.txt
-	if $(MAKE) --no-print-directory clock-report CLOCK_CORNERS=slow CLOCK_BAD_INPUT=1; then \
+	rm -f $(REPORTS)/clock_report_$(CLOCK_BAD_CORNER).txt
+	if $(MAKE) --no-print-directory clock-report CLOCK_CORNERS=$(CLOCK_BAD_CORNER) CLOCK_BAD_INPUT=1; then \
 		echo "error: the clock report passed a delayed bank clock" >&2; exit 1; fi; \
-	grep "^FAIL: " $(REPORTS)/clock_report_slow.txt || \
+	grep "^FAIL: " $(REPORTS)/clock_report_$(CLOCK_BAD_CORNER).txt || \
 		{ echo "error: the clock report stopped without a verdict" >&2; exit 1; }; \
 	echo "the clock report failed the delayed bank clock, as it must"
 
