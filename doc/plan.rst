@@ -269,6 +269,113 @@ Clock gating covers the fill path, the drain and pair path, each demapper
 pipeline stage, the configuration table and the AXI data path, through the
 ``clock_gate`` wrapper with its test enable on ``scan_en``.
 
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
+The trunk above is not built yet. The clock stage (``make cts``) lets
+OpenROAD's tree builder make an H-tree of SLVT BUFx24 from the centre of the
+sinks, and three hooks around it correct what it does badly on this block.
+
+* Before the tree (``flow/pre_clock.tcl``) the ten SRAM clock pins are taken
+  off the clock, and every clock gate with more than 100 flops is split into
+  copies placed among their flops. The demapper's stage gates drove up to
+  1,174 flops each, so 11 gates became 67.
+* After the tree (``flow/clock.tcl``) each SRAM gets a leaf buffer of its own
+  beside its clock pin. It is fed from the same net as the nearest leaf of
+  its controller's ungated flops (the bank's ``bank_merge``, or ``llr_fifo``)
+  and takes four of those flops, so no SRAM is alone on a net and every SRAM
+  is clocked at leaf latency.
+* ``flow/clock_balance.tcl`` then removes the tree builder's delay cells and
+  pads every leaf net with BUFx2 SLVT cells up to the latest leaf net of its
+  clock, using the timer's sink latencies in three passes. Padding is put as
+  high in the tree as a whole branch allows. Only then is the SDC read again
+  and timing repaired.
+
+We measure with ``make clock-report CLOCK_ODB=... [CLOCK_SPEF=...]``, in one
+OpenROAD session for each corner. The latency of a sink is taken midway
+between the early and the late arrival of its active edge, so the 5% derates
+cancel, and the skew is the latest minus the earliest sink of one clock. The
+sinks are all flops, gated or not, and the SRAM clock pins. The report fails
+above 80 ps of skew or 350 ps of insertion for either clock.
+``make clock-report-bad`` puts eight delay cells ahead of bank 0's clock pin
+and must see the report fail.
+
+The table compares the stock tree of run ``r2`` (the full flow on commit
+``032bafd``, its own ``4_cts.odb``) with this stage run on r2's placement.
+Both were measured after timing repair, with wires estimated from the
+placement (clock wires as M5).
+
+.. list-table:: Clock tree on r2's placement
+   :header-rows: 1
+
+   * - figure
+     - stock, SS
+     - this stage, SS
+     - stock, FF
+     - this stage, FF
+   * - ``clk`` insertion, min / mean / max
+     - 509 / 585 / 667 ps
+     - 445 / 465 / 492 ps
+     - 345 / 396 / 463 ps
+     - 308 / 322 / 336 ps
+   * - ``clk`` skew
+     - 158 ps
+     - 47 ps
+     - 118 ps
+     - 28 ps
+   * - SRAM clock pins
+     - 557 to 643 ps
+     - 453 to 471 ps
+     - 377 to 428 ps
+     - 313 to 324 ps
+   * - ``aclk`` insertion max, skew
+     - 280 ps, 34 ps
+     - 264 ps, 22 ps
+     - 188 ps, 32 ps
+     - 180 ps, 17 ps
+
+.. list-table:: Cost and side effects
+   :header-rows: 1
+
+   * - figure
+     - stock
+     - this stage
+   * - clock buffers
+     - 1,749 (1,743 BUFx24 LVT)
+     - 2,613 (1,735 BUFx24 and 871 BUFx2 padding, SLVT)
+   * - clock gates
+     - 181
+     - 237
+   * - clock nets with an SRAM and no register (FLW 705)
+     - 9
+     - none
+   * - hold buffers inserted by the repair, worst hold slack left
+     - 17,914, -85.8 ps
+     - 12,555, -11.0 ps
+   * - SLVT share
+     - 13.7%
+     - 16.3%
+
+The stock tree was late and skewed for three reasons, each fixed above. A
+stage gate of the demapper had a tree of its own under its ICGx2 that took
+160 to 230 ps, and the tree builder delayed every other branch to match it. Its
+delay cells sat on branches shared by several gates, which left the gate
+groups 100 ps apart and the ungated flops 75 ps apart. The SRAMs were on a
+macro tree of their own whose last nets drove nothing else.
+
+``clk`` still misses 350 ps at SS by 142 ps. The tree starts at the centre
+of the sinks, 124 ps from the south-west pin, and reaches a clock gate
+through four or five BUFx24 levels and the wire repeaters of the tree
+builder. With all clock wires estimated as M6 instead of M5 (most of them
+will route on M6 and M7 under rule 1), ``clk`` comes to 406 to 467 ps. A
+probe of the planned trunk, a chain of SLVT BUFx24 from the pin along the
+south strip and up the easternmost channel (440 um) to four clock gates,
+reaches the gates in 226 ps (late arrival) at 100 um spacing on M7, and in
+288 ps at 60 um spacing on M5. With a gate and two leaf levels (about 80
+ps) that puts the farthest leaf near 300 ps, so the trunk remains the way
+to 350 ps. The figures on the routed and extracted design are not measured
+yet, because r2 stopped in global routing.
+
 Resets
 ------
 
