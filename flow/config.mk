@@ -70,7 +70,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
-# Clock buffers are SLVT, although LVT comes first for everything else.
+# Clock buffers are SLVT, although LVT comes first for everything else. With
+# one cell in the list it is the root buffer too. The tree builder takes the
+# list even for a cell that DONT_USE_CELLS bars, so keep the two apart.
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
 export CTS_BUF_DISTANCE = 60
 export HOLD_SLACK_MARGIN = 10

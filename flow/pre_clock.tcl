@@ -37,9 +37,9 @@ proc clock_split {sinks count} {
 }
 
 # A clock gate over a whole demapper stage (up to 1,174 flops) gets a tree
-# of five levels under it, and the tree builder then delays every other
-# branch to match. Each gate drives at most this many flops, from copies
-# placed among them, so every gated group is two levels deep.
+# that takes 160 to 230 ps below it, and the tree builder then delays every
+# other branch to match. Each gate drives at most this many flops, from
+# copies placed among them, so every gated group is two levels deep.
 set group_limit 100
 set split_gates 0
 set copies 0
