@@ -367,14 +367,25 @@ macro tree of their own whose last nets drove nothing else.
 of the sinks, 124 ps from the south-west pin, and reaches a clock gate
 through four or five BUFx24 levels and the wire repeaters of the tree
 builder. With all clock wires estimated as M6 instead of M5 (most of them
-will route on M6 and M7 under rule 1), ``clk`` comes to 406 to 467 ps. A
-probe of the planned trunk, a chain of SLVT BUFx24 from the pin along the
-south strip and up the easternmost channel (440 um) to four clock gates,
-reaches the gates in 226 ps (late arrival) at 100 um spacing on M7, and in
-288 ps at 60 um spacing on M5. With a gate and two leaf levels (about 80
-ps) that puts the farthest leaf near 300 ps, so the trunk remains the way
-to 350 ps. The figures on the routed and extracted design are not measured
-yet, because r2 stopped in global routing.
+will route on M6 and M7 under rule 1), ``clk`` comes to 406 to 467 ps.
+
+The planned trunk does not close the gap either, as far as we have tried
+it. A chain of SLVT BUFx24 from the pin along the south strip and up the
+easternmost channel (440 um) reaches four clock gates in 288 ps at SS with
+60 um spacing and M5 wires, and in 226 ps with 100 um spacing and M7 wires
+(late arrivals). A prototype of the whole trunk on r2's placement (a spine
+at y = 10 um, ribs up the four channels and the east column, a tap buffer
+every 60 um, gates and ungated flops on the nearest tap, the tree builder on
+the tap and gate nets only, then the balancing above) reached its farthest
+tap in 386 ps with M5 wires (342 ps with M7), because the far corner is
+about 510 um from the pin. Its sinks spread from 116 to 512 ps before
+balancing and came to 394 to 541 ps after it, worse than the builder's
+H-tree, so the prototype is not in the flow. With the pin at the south-west
+corner, 350 ps at SS looks out of reach for a tree of BUFx24 cells, and the
+target stays an open item.
+
+The figures on the routed and extracted design are not measured yet,
+because r2 stopped in global routing.
 
 Resets
 ------
