@@ -4,10 +4,11 @@ Demapper stages and placed timing
 Three flow runs to detailed placement (``make place``, eight threads, SS
 with 5% OCV and ideal clocks) followed the record of commit ``167aec0``,
 whose placed clk WNS of -60.3 ps lay beyond the goal of -47.1 ps (5% of the
-period). Each run is named here by its commit.
+period). The runs are r2, r3 and r4 in the table of runs, named here by
+their commits.
 
-``032bafd``: sum register and own weight digits
------------------------------------------------
+``032bafd`` (r2): sum register and own weight digits
+----------------------------------------------------
 
 The two failing demapper stages of ``167aec0`` were split in the RTL. Each
 distance unit now registers the sum of its two weighted squares before the
@@ -35,8 +36,8 @@ the stock tree clocked ``clk`` sinks between 509 and 667 ps at SS, with
 buffers on scan paths between differently clocked neighbours. The run was
 stopped in global routing, because its RTL was already behind.
 
-``49d7b6d``: gather order, reset handshake, port gates
-------------------------------------------------------
+``49d7b6d`` (r3): gather order, reset handshake, port gates
+-----------------------------------------------------------
 
 The gather cell order, the reset handshake and the port gates of
 ``cmd_ready`` and ``llr_valid`` (now on the caught reset pin, one flop)
@@ -58,8 +59,8 @@ landed. The ``cell_perm`` to ``scatter`` handshake, which takes its
 decision in ``scatter`` and its count update back in ``cell_perm`` in one
 cycle, was third.
 
-``1a1f720``: lookup and offset stages
--------------------------------------
+``1a1f720`` (r4): lookup and offset stages
+------------------------------------------
 
 The select stage was split in two. The lookup registers the chosen
 coordinates and a local copy of the samples in each unit, and the next

@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each flow run that decided something. Times are at SS with 5%
-OCV and ideal clocks, at detailed placement. Cell counts are from synthesis. The records beside this
-file give the reports and what followed.
+OCV and ideal clocks, at detailed placement. Cell counts are from
+synthesis. The records beside this file give the reports and what followed.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ file give the reports and what followed.
      - not run
      - 113,420
      - 53.1%
-   * - sum
+   * - r2
      - ``032bafd``
      - global routing (stopped)
      - +0.7 ps (placed)
@@ -58,7 +58,7 @@ file give the reports and what followed.
      - not run
      - 114,120
      - 53.0%
-   * - gather
+   * - r3
      - ``49d7b6d``
      - detailed placement
      - -59.7 ps
@@ -68,7 +68,7 @@ file give the reports and what followed.
      - not run
      - 115,780
      - 53.0%
-   * - select
+   * - r4
      - ``1a1f720``
      - detailed placement
      - +23.2 ps

@@ -18,7 +18,7 @@ goal in both clocks. The clock tree misses its skew and insertion targets,
 its hold repair adds about 14,000 buffers, and no run has yet finished
 detailed routing, so there is no GDS and no whole sign-off run. Every check
 that needs them stands in `signoff/pending`. RTL freeze has not been
-declared. The figures below come from commit `1a1f720` (run `select` in
+declared. The figures below come from commit `1a1f720` (run `r4` in
 `runs/`), unless a row says otherwise.
 
 ## Targets
