@@ -78,6 +78,16 @@ synthesis. The records beside this file give the reports and what followed.
      - not run
      - 116,632
      - 53.0%
+   * - r4 tree
+     - ``1a1f720``, flow ``39293e0``
+     - repair after global routing (stopped)
+     - (tree) setup repaired but scan inputs, hold -198 ps at global routing
+     - 
+     - met
+     - 0
+     - not run
+     - 116,632
+     - 53.0%
 
 ``t2_demap_layout.png`` is written by ``make picture`` from the detailed
 placement of run ``ci``. Blue cells are free, green cells belong to the bank
