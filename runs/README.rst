@@ -81,8 +81,8 @@ synthesis. The records beside this file give the reports and what followed.
    * - r4 tree
      - ``1a1f720``, flow ``39293e0``
      - repair after global routing (stopped)
-     - (tree) setup repaired but scan inputs, hold -198 ps at global routing
-     - 
+     - hold -198 ps after global routing
+     - not measured
      - met
      - 0
      - not run
