@@ -90,6 +90,6 @@ synthesis. The records beside this file give the reports and what followed.
      - 53.0%
 
 ``t2_demap_layout.png`` is written by ``make picture`` from the detailed
-placement of run ``ci``. Blue cells are free, green cells belong to the bank
+placement of run ``r4``. Blue cells are free, green cells belong to the bank
 channels' placement regions, and the orange edge of each macro is its pin
 side.
