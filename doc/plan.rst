@@ -283,7 +283,7 @@ Pipeline depths
      * - ``pair``
        - 1
      * - ``demap``
-       - 10 for a one-cycle point, 12 for 256-QAM at 27 units
+       - 12 for a one-cycle point, 14 for 256-QAM at 27 units
      * - ``llr_pack``
        - 1
      * - ``llr_fifo``
@@ -293,8 +293,12 @@ Demapper structure
   Every point is turned by a multiple of 90 degrees, and a one-half window
   is mirrored, so that its candidates always fall in one fixed region. Each
   distance unit then sees at most one candidate per constellation, issue
-  cycle and window, and its coordinate table has a few dozen entries. Units
-  are grouped by eight. Each group registers the order of every pair of its
+  cycle and window, and its coordinate table has a few dozen entries. A
+  unit looks up its candidate in one stage and subtracts and takes the
+  absolute value in the next, because the issue registers drive every unit
+  and their buffer tree fills most of a cycle. The square, the weight
+  multiply (from the unit's own copy of the weight digits) and the sum of
+  the two weighted squares take a stage each. Units are grouped by eight. Each group registers the order of every pair of its
   distances, and the next stage picks the sixteen per-bit minima directly,
   so no stage holds more than two compare-selects. The LLR stages undo the
   turn by swapping bit lanes and flipping signs. The whole pipeline stalls
