@@ -1,8 +1,8 @@
 Clock tree and global routing
 =============================
 
-The first runs past placement. None reached detailed routing, and each was
-stopped in the repair after global routing, so there is no GDS yet. Figures
+The first runs past placement. None finished detailed routing, so there is
+no GDS yet. Figures
 are at SS and FF from ``make clock-report`` (wires estimated from the
 placement, clock wires as M5) unless a line says global routing.
 
@@ -76,13 +76,26 @@ Clock stage of ``6d6fedf`` (r5)
 
 The merged clock stage adds a leaf buffer of its own beside each SRAM clock
 pin and replaces the tree builder's delay cells by padding from measured
-latencies. It was started on r4's placement at 10:50 and had reached hold
-repair after the tree when this record was written, with setup met
-(+3.0 ps after repair, the scan inputs excluded as above). On r2's
-placement the same stage gave ``clk`` 445 to 492 ps at SS (skew 47 ps) and
-308 to 336 ps at FF (skew 28 ps). The 350 ps insertion target at SS is not
-met by any tree tried so far, a trunk prototype included (doc/plan.rst,
-Clock tree as built).
+latencies. It was run on r4's placement (eight threads) through global
+routing and its repair::
+
+    clk: 13546 sinks (10 SRAM), insertion min 457.9 mean 485.3 max 509.5 ps, skew 51.6 ps (SS)
+    clk: 13546 sinks (10 SRAM), insertion min 319.7 mean 333.1 max 366.3 ps, skew 46.5 ps (FF)
+    aclk: 1736 sinks (0 SRAM), insertion min 236.1 mean 250.8 max 263.9 ps, skew 27.8 ps (SS)
+    clock cells: 2941 buffers and inverters (1849 BUFx24 SLVT, 1089 BUFx2 SLVT padding), 249 clock gates
+    [INFO RSZ-0032] Inserted 14232 hold buffers.                         (after the tree)
+    Total          9163692       1512657           16.51%             0 /  0 /  0   (global routing)
+    final | ... |    0.253 |   -32568.4 |        0.0 |      0 | u_cell_perm/addr[34]  (setup, global routing)
+    final | ... |   10.001 |   0.000 | u_cmd_ctrl/g_entry[5].entry_base[1]/SI (hold, +3,302 buffers)
+
+With the balanced tree the hold after global routing read -49 ps before its
+repair, against -198 ps for r4's tree, and the repair closed both setup and
+hold at global routing with no overflow. The skew now meets 80 ps at both
+corners with placement estimates. The insertion delay misses 350 ps at SS
+(509.5 ps) and at FF (366.3 ps). No tree tried so far reaches 350 ps at SS,
+a trunk prototype included (doc/plan.rst, Clock tree as built). The run was
+stopped at the start of detailed routing, when the session's time ran out,
+so the channel detours seen in r4 are not yet measured on routed wires.
 
 Not run: detailed routing, extraction, the product rule report on a routed
 database, the whole sign-off run.

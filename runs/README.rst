@@ -88,6 +88,16 @@ synthesis. The records beside this file give the reports and what followed.
      - not run
      - 116,632
      - 53.0%
+   * - r5
+     - ``1a1f720``, flow ``6d6fedf``
+     - global routing, repaired (stopped at detailed routing)
+     - +0.3 ps, hold +10.0 ps (global routing)
+     - 0
+     - met
+     - 0
+     - not run
+     - 116,632
+     - 53.0%
 
 ``t2_demap_layout.png`` is written by ``make picture`` from the detailed
 placement of run ``r4``. Blue cells are free, green cells belong to the bank
