@@ -13,13 +13,14 @@ level in ASAP7 with a 1.06 GHz core clock and an 800 MHz fabric clock.
 ![Placed t2_demap: bank wall with four channels, demapper in the south-east, LLR macros on the east edge](runs/t2_demap_layout.png)
 
 **State.** The block is not signed off. The RTL, the testbench and the flow
-through the clock tree are in place, and placed timing at SS meets the 5%
-goal in both clocks. The clock tree misses its skew and insertion targets,
-its hold repair adds about 14,000 buffers, and no run has yet finished
-detailed routing, so there is no GDS and no whole sign-off run. Every check
-that needs them stands in `signoff/pending`. RTL freeze has not been
-declared. The figures below come from commit `1a1f720` (run `r4` in
-`runs/`), unless a row says otherwise.
+through global routing are in place. Placed timing at SS meets the 5% goal
+in both clocks, and after the clock tree and global routing (run `r5`)
+setup and hold are met with the flow's estimates and no overflow. No run
+has finished detailed routing yet, so there is no GDS and no whole sign-off
+run, and every check that needs them stands in `signoff/pending`. The clock
+tree meets 80 ps of skew but not 350 ps of insertion delay. RTL freeze has
+not been declared. The figures below come from commit `1a1f720` (runs `r4`
+and `r5` in `runs/`), unless a row says otherwise.
 
 ## Targets
 
@@ -27,21 +28,21 @@ declared. The figures below come from commit `1a1f720` (run `r4` in
 | --- | --- | --- | --- |
 | core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | met, worst +23.2 ps | `make place`, ideal clocks |
 | fabric clock, setup at SS | 1.25 ns | met, worst +184.6 ps | `make place`, ideal clocks |
-| hold at SS and FF | met | after the tree, -59.5 ps left at the LLR SRAM inputs with 14,266 hold buffers; not timed by sign-off | `make cts`, estimated parasitics |
+| hold at SS and FF | met | met after global routing (+10 ps margin) with 14,232 and 3,302 hold buffers; not timed by sign-off | run `r5`, global-route parasitics |
 | uncertainty, port budgets, derates | 28/38 ps setup, 8 ps hold; 425/470/500 ps; 5% and 10% on SRAMs | in the SDC; `signoff --early` sdc, constrained and exceptions pass | CI |
 | modes | func and 200 MHz shift | both in one SDC; shift timed only by `signoff --early` | CI |
 | scan | full scan | 16 chains, 14 on clk (966 to 967 flops), 2 on aclk (868) | `make check-floorplan` |
 | scan shift | every chain shifts | 16 chains pass, a cut chain fails (commit `032bafd`, placed and clock-tree databases) | `make scan-sim` |
 | no unknown control output after reset | four-state simulation | pass on the synthesized netlist; fails without the power-up `rst_n` | `make xprop` |
 | clock gating | gated groups as planned | 185 clock gates in the RTL, 249 after large gates are split for the tree | `make units`, `make clock-report` |
-| skew, insertion delay | 80 ps, 350 ps | clk 109 ps and 516 ps at SS, 98 ps and 388 ps at FF; aclk 18 ps and 253 ps at SS: missed | `make clock-report`, clock-tree database |
+| skew, insertion delay | 80 ps, 350 ps | clk 52 ps and 510 ps at SS, 47 ps and 366 ps at FF; aclk 28 ps and 264 ps at SS: skew met, insertion missed | `make clock-report` on the tree of run `r5`, placement estimates |
 | SLVT share | at most 32% | 17.2% after detailed placement | `make check-vt` |
 | outline | 1.2:1 at 52% | 317.3 x 264.6 um (1.20:1), 53.0% after detailed placement | `make check-floorplan` |
 | pin sides, macro orientation | AXI north, command west, LLR east | pass | `make check-floorplan` |
 | IR drop | 2% per rail | not measured | needs the routed database |
 | throughput | 280 256-QAM cells per 1,000 cycles | 296 | bench run `test=workload` |
 | size | about 50,000 placed cells | 116,632 synthesized, 113,240 placed before the tree | `make units`; open, see the plan |
-| DRC, LVS, routing | clean | global routing without overflow; detailed routing not finished | needs routing |
+| DRC, LVS, routing | clean | global routing without overflow; detailed routing not run to the end | run `r5` |
 
 ## Open question for the customer
 
