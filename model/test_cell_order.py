@@ -60,8 +60,8 @@ class CellOrder(unittest.TestCase):
 
 
 # Cell interleaver of ETSI EN 302 755, Bit-interleaved coding and modulation,
-# Cell Interleaver, written out from its definition as quoted in
-# doc/interface.rst and kept apart from the model. The feedback bit
+# Cell Interleaver, written out from its definition as the interface
+# document quotes it, and kept apart from the model. The feedback bit
 # R'_i[N_d - 2] for each N_d is the sum modulo 2 of these bits of R'_(i-1).
 STANDARD_FEEDBACK = {
     11: [0, 3],

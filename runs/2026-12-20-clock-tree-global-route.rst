@@ -93,7 +93,7 @@ repair, against -198 ps for r4's tree, and the repair closed both setup and
 hold at global routing with no overflow. The skew now meets 80 ps at both
 corners with placement estimates. The insertion delay misses 350 ps at SS
 (509.5 ps) and at FF (366.3 ps). No tree tried so far reaches 350 ps at SS,
-a trunk prototype included (doc/plan.rst, Clock tree as built). The run was
+a trunk prototype included (the plan, Clock tree as built). The run was
 stopped at the start of detailed routing, when the session's time ran out,
 so the channel detours seen in r4 are not yet measured on routed wires.
 

@@ -49,7 +49,7 @@ SCATTER = 0
 GATHER = 1
 
 # Feedback taps of R'_(i-1) for each N_d, from the cell interleaver of ETSI EN 302 755
-# (Bit-interleaved coding and modulation, Cell Interleaver), as listed in doc/interface.rst.
+# (Bit-interleaved coding and modulation, Cell Interleaver), as the interface document lists them.
 INTERLEAVER_TAPS = {
     11: (0, 3),
     12: (0, 2),
