@@ -130,7 +130,9 @@ proc balance_pass {cell step} {
     set input [balance_input [$driver getInst]]
     set pin [get_pins "[[$driver getInst] getName]/[[$input getMTerm] getName]"]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name clock_balance -net_name clock_balance
+      # Instance and net names draw on one counter, so equal prefixes would give
+      # a cell and a net the same name, which a Verilog netlist cannot hold.
+      insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name clock_pad -net_name clock_pad_net
     }
     incr added $count
     dict set given $net [expr {$above + $count * $step}]
