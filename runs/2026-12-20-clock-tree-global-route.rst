@@ -97,5 +97,11 @@ a trunk prototype included (the plan, Clock tree as built). The run was
 stopped at the start of detailed routing, when the session's time ran out,
 so the channel detours seen in r4 are not yet measured on routed wires.
 
+``make scan-sim`` could not run on r5's clock-tree netlist. The balancing
+gave a padding cell and a net the same name (``clock_balance10753``), which
+Icarus refuses in one scope. The padding now takes other prefixes
+(``clock_pad``, ``clock_pad_net``), which only a new run of the clock stage
+will show.
+
 Not run: detailed routing, extraction, the product rule report on a routed
 database, the whole sign-off run.
