@@ -52,7 +52,7 @@ SESSION = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(PROJECT)/$(2)
 .PHONY: all ci signoff synth floorplan place cts route final gds ci-flow ci-check units place-timing \
 	check-floorplan check-floorplan-bad check-rules check-rules-bad signoff-early floorplan-inputs rules \
 	clock-report clock-report-bad \
-	redo-floorplan redo-place redo-cts redo-route runtimes clean clean-place
+	redo-floorplan redo-place redo-cts redo-route redo-final runtimes clean clean-place
 
 all: place
 
@@ -133,6 +133,11 @@ redo-cts: floorplan-inputs rules
 
 redo-route: floorplan-inputs rules
 	$(ORFS) do-route
+
+# The ECO stage (flow/eco.tcl), the final report and the GDS, from the routed database
+redo-final: floorplan-inputs rules
+	$(ORFS) do-finish
+	$(ORFS) gds
 
 # Through global placement, then the design and its constraints are checked.
 ci-flow: synth floorplan-inputs rules

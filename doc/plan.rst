@@ -550,3 +550,19 @@ M1 and M2 carry the followpin rails. M8 (horizontal) and M9 (vertical) carry
 the straps, and the M9 straps are the block's power pins. Via stacks hang
 from the M9 straps to the rails and to the SRAMs' M4 supply pins, and land on
 M5 and M6 only off the reserved tracks.
+
+ECO stage
+---------
+
+After detailed routing, ``flow/eco.tcl`` runs as the stage that writes
+``6_1_fill.odb`` (the flow's density fill, which ASAP7 does not use). It
+extracts the routed design with OpenRCX and the platform's rules, reads the
+parasitics for both corners, and reports the worst setup and hold slack at
+each corner and the slew and capacitance violations to ``reports/eco.txt``.
+Without a miss the routed database passes on unchanged. With one, the
+fillers come out, timing and electrical limits are repaired on the routed
+database (``repair_design``, then setup and hold with the flow's margins),
+the cells are legalized, every net whose pins changed or moved loses its
+wires, and global routing (incremental) and detailed routing route those
+nets again before the fillers go back. The stage then extracts and reports
+again. ``make redo-final`` reruns it with the final report and the GDS.

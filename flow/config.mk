@@ -86,5 +86,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/setup.tcl
 
+# ECO on the routed database: extraction, timing at both corners, and repair
+# of any miss before the final report (flow/eco.tcl)
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/setup.tcl

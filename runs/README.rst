@@ -99,6 +99,17 @@ synthesis. The records beside this file give the reports and what followed.
      - 116,632
      - 53.0%
 
+   * - r6
+     - ``9f19a59``
+     - global routing, repaired (stopped at detailed routing)
+     - same as r5
+     - 0
+     - met
+     - 0
+     - not run
+     - 116,632
+     - 53.0%
+
 ``t2_demap_layout.png`` is written by ``make picture`` from the detailed
 placement of run ``r4``. Blue cells are free, green cells belong to the bank
 channels' placement regions, and the orange edge of each macro is its pin

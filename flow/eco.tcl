@@ -1,0 +1,124 @@
+# After detailed routing: the ECO stage on the routed database
+#
+# Sourced as POST_DENSITY_FILL_TCL, with 5_route.odb loaded and already copied
+# to 6_1_fill.odb. The routed design is extracted and timed at both corners.
+# Where setup, hold, slew or capacitance miss, timing is repaired on the
+# routed database: fillers out, repair, detailed placement, the wires of every
+# net whose pins changed or moved destroyed, incremental global routing,
+# detailed routing, fillers back. The result is written over 6_1_fill.odb.
+# Without a miss the copy stands unchanged. Every figure goes to
+# reports/eco.txt.
+
+source $::env(FLOW_DIR)/setup.tcl
+set_propagated_clock [all_clocks]
+
+set ::eco_report [open $::env(REPORTS_DIR)/eco.txt w]
+proc eco_say {text} {
+  puts $::eco_report $text
+  flush $::eco_report
+  puts "eco: $text"
+}
+
+# OpenRCX with the platform's rules, read back for every corner
+define_process_corner -ext_model_index 0 X
+proc eco_extract {tag} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/6_eco_$tag.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_misses {tag} {
+  set misses 0
+  foreach corner {slow fast} {
+    # in the library's time unit, ps
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    eco_say [format "%s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+      $tag $corner $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+      incr misses
+    }
+  }
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  eco_say "$tag: $slew slew and $cap capacitance limit violations"
+  return [expr {$misses + $slew + $cap}]
+}
+
+# Every signal net with its pins and their instances' places and masters
+proc eco_net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+eco_extract before
+set misses [eco_misses before]
+if {$misses == 0} {
+  eco_say "no miss: the routed database stands unchanged"
+  close $::eco_report
+  return
+}
+
+set block [ord::get_db_block]
+set before [eco_net_signatures $block]
+
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set after [eco_net_signatures $block]
+set destroyed 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+eco_say "nets rerouted: $destroyed wires destroyed, [expr {[dict size $after] - [dict size $before]}] nets more than before"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 760 "The ECO left unrouted nets."
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+eco_extract after
+set left [eco_misses after]
+eco_say "after the ECO: $left corner or limit misses remain"
+close $::eco_report
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
