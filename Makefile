@@ -178,9 +178,14 @@ check-rules:
 	$(OPENROAD) -python -exit scripts/check_product_rules.py --odb $(RULES_ODB) --rules $(PRODUCT_RULES)
 
 check-rules-bad:
-	if $(OPENROAD) -python -exit scripts/check_product_rules.py --odb $(RULES_ODB) --rules $(PRODUCT_RULES) --plant; then \
+	$(OPENROAD) -python -exit scripts/check_product_rules.py --odb $(RULES_ODB) --rules $(PRODUCT_RULES) --plant \
+		> $(BUILD)/check_rules_bad.txt 2>&1; status=$$?; cat $(BUILD)/check_rules_bad.txt; \
+	if [ $$status -eq 0 ]; then \
 		echo "error: the product rule check passed a database with planted violations" >&2; exit 1; fi; \
-	echo "the product rule check failed the planted database, as it must"
+	if [ $$(grep -c "^planted [a-z]* violation: reported" $(BUILD)/check_rules_bad.txt) -ne 3 ] || \
+		! grep -q "^PRODUCT RULES FAIL" $(BUILD)/check_rules_bad.txt; then \
+		echo "error: the product rule check did not report each planted violation" >&2; exit 1; fi; \
+	echo "the product rule check reported each planted violation and failed, as it must"
 
 # Four-state reset check of a gate-level netlist in Icarus. XPROP_NO_RST_N=1
 # leaves rst_n high at power-up, against the reset rules, and must fail.

@@ -22,17 +22,83 @@ the clock stage names padding cells and their nets apart (``20e7500``).
   (below), so two routers do not fit in the machine's 48 GB, and r5 was
   1.6 hours ahead.
 
-r5: detailed routing
---------------------
+r5: detailed routing and GDS
+----------------------------
 
 From r5's ``5_1_grt.odb`` (flow ``6d6fedf``), with the flow's router
-settings (64 iterations at most), eight threads::
+settings (64 iterations at most), eight threads. The router ended clean
+after eight iterations, in 3 hours 57 minutes with a peak of 39 GB::
 
-    [INFO DRT-0267] cpu time = 07:26:34, elapsed time = 00:58:41, memory = 34103.88 (MB), peak = 36452.68 (MB)
-    [INFO DRT-0199]   Number of violations = 48030.      (after the first iteration)
+    [INFO DRT-0199]   Number of violations = 48030.   (iteration 0, 59 min)
+    [INFO DRT-0199]   Number of violations = 8375.    (iteration 1, 84 min)
+    [INFO DRT-0199]   Number of violations = 6327.    (iteration 2, 47 min)
+    [INFO DRT-0199]   Number of violations = 304.     (iteration 3, 29 min)
+    [INFO DRT-0199]   Number of violations = 31.
+    [INFO DRT-0199]   Number of violations = 18.
+    [INFO DRT-0199]   Number of violations = 18.
+    [INFO DRT-0199]   Number of violations = 0.
 
-The second iteration took about 80 minutes as well.
+The final stage of r5 differs from the committed flow in two ways, both in
+a copy of ``flow/eco.tcl`` used for this run alone. The padding cells and
+nets of r5's clock stage had one name prefix, so 1,089 cells and 1,089 nets
+were renamed to the names that the flow gives since ``20e7500``
+(``clock_pad``, ``clock_pad_net``). A first pass renamed only the 992 at
+the top level, and OpenSTA then could not place 97 hierarchical nets of the
+SPEF (``STA-1652``). The repair of the ECO stage was left out for time, so
+the stage only extracted and timed the routed design (``reports/eco.txt``)::
 
+    before slow: worst setup slack 4.5 ps, worst hold slack -12.2 ps
+    before fast: worst setup slack 203.9 ps, worst hold slack -7.1 ps
+    before: 14 slew and 0 capacitance limit violations
+
+The worst hold paths start at ``scan_in[15]`` and end on a flop of the
+demapper's LLR stage, 378 ps down the tree. The slew misses are six
+``u_scatter`` gate inputs at 378 to 388 ps (limit 320 ps), five demapper
+sample flops and three more, all under 16 ps over. The final report reads
+56% utilization (47,161 um2) and a static drop of 1.25% on VDD and 0.88%
+on VSS. The GDS is ``6_final.gds`` (242 MB), without the SRAMs' layouts,
+which the platform leaves empty (``GDS_ALLOW_EMPTY``).
+
+Own checks on r5's final database
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-rules``
+     - fails: 13,136 trunk-net wire pieces below M6; padding and reserved
+       tracks pass (6,888 padded cells, 5,694,534 net shapes)
+   * - ``make check-rules-bad``
+     - reports each of the three planted violations and fails, as it must
+   * - ``make clock-report`` with ``6_final.spef``
+     - fails at SS: ``clk`` 368.3 to 461.9 ps, skew 93.6 ps; ``aclk`` 211.5
+       to 245.1 ps, skew 33.6 ps. Passes skew at FF: ``clk`` 257.6 to
+       315.2 ps, skew 57.6 ps; ``aclk`` 137.1 to 170.8 ps, skew 33.7 ps
+   * - ``make xprop`` on ``6_final.v``
+     - passes
+   * - ``make scan-sim`` on ``6_final.v``
+     - see below
+
+Every one of the 1,703 trunk nets has some wire below M6. The router
+reaches the cells' M1 pins from the M6 and M7 guides through the pin's
+own global-routing cell, where it is free to use M2 to M5::
+
+    segments by length (um): <=0.1: 6211, <=0.5: 5473, <=2: 1219, <=10: 192, >10: 41
+    segments by layer: M2 2968, M3 4038, M4 2911, M5 3219
+    trunk wire length (um): M6 9283.3, M7 9459.9, M5 1282.2, M4 1306.4, M3 868.6, M2 528.7
+    trunk nets with a piece over 2 um: 114 (clknet_0_clk among them)
+
+So 18% of the trunk wiring lies below M6, mostly in pieces under half a
+micron at the pins, and the first product rule is not met. Vias alone
+down to a pin need an access point under an M6 track, which the flow does
+not ask the router for.
+
+The first ``make check-rules-bad`` on this database crashed while planting
+(the routed root net already had a wire) and the target took the crash as
+the expected failure. The plant now removes that wire first, and the target
+passes only if the report names each planted violation.
 Sign-off checks ahead of routing
 --------------------------------
 

@@ -90,14 +90,14 @@ synthesis. The records beside this file give the reports and what followed.
      - 53.0%
    * - r5
      - ``1a1f720``, flow ``6d6fedf``
-     - global routing, repaired (stopped at detailed routing)
-     - +0.3 ps, hold +10.0 ps (global routing)
+     - GDS (detailed routing clean in 3 h 57 min; ECO repair left out)
+     - +4.5 ps, hold -12.2 ps (extracted, SS)
      - 0
      - met
-     - 0
-     - not run
+     - 0 (global route)
+     - router clean; deck: see the sign-off record
      - 116,632
-     - 53.0%
+     - 56% (final)
 
    * - r6
      - ``9f19a59``
@@ -110,7 +110,7 @@ synthesis. The records beside this file give the reports and what followed.
      - 116,632
      - 53.0%
 
-``t2_demap_layout.png`` is written by ``make picture`` from the detailed
-placement of run ``r4``. Blue cells are free, green cells belong to the bank
+``t2_demap_layout.png`` is written by ``make picture`` from the final
+database of run ``r5``. Blue cells are free, green cells belong to the bank
 channels' placement regions, and the orange edge of each macro is its pin
 side.

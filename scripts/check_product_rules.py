@@ -159,6 +159,9 @@ def plant(block, db, rules, dbu):
     row = block.getRows()[0]
     buffer.setLocation(pin.xMax() + 4000, row.getOrigin()[1])
     buffer.setPlacementStatus("PLACED")
+    # A routed root keeps no wire of its own here, because a net holds one wire.
+    if root.getWire():
+        odb.dbWire_destroy(root.getWire())
     wire = odb.dbWire_create(root)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
@@ -168,6 +171,7 @@ def plant(block, db, rules, dbu):
     encoder.addPoint(x, 30000)
     encoder.end()
     print(f"planted: an M3 wire on {root.getName()}, which now drives only plant_clock_buffer")
+    expected = {"trunk": f"{root.getName()}: M3 wire"}
 
     # padded cell against its neighbour
     padded = set(rules["padded_masters"])
@@ -180,6 +184,7 @@ def plant(block, db, rules, dbu):
                 inst.setLocation(x + right[0] - left[1], y)
                 print(f"planted: {inst.getName()} moved {um(right[0] - left[1], dbu)} um against "
                       f"{neighbour.getName()}")
+                expected["padding"] = f"{inst.getName()}: right"
                 break
         else:
             continue
@@ -195,6 +200,8 @@ def plant(block, db, rules, dbu):
     half = layer.getWidth() // 2
     odb.dbSBox_create(swire, layer, x, y - half, x + 1000, y + half, "STRIPE")
     print(f"planted: a VSS shape on the reserved M6 track at y {um(y, dbu)}")
+    expected["reserved"] = f"VSS: M6 special wire {box_text((x, y - half, x + 1000, y + half), dbu)}"
+    return expected
 
 
 def rows(block):
@@ -225,8 +232,7 @@ def main():
     block = db.getChip().getBlock()
     tech = db.getTech()
     dbu = block.getDbUnitsPerMicron()
-    if args.plant:
-        plant(block, db, rules, dbu)
+    expected = plant(block, db, rules, dbu) if args.plant else {}
 
     violations = {"trunk": [], "padding": [], "reserved": []}
 
@@ -320,6 +326,14 @@ def main():
         "reserved": f"shapes on reserved tracks ({shape_count} net shapes, "
                     + ", ".join(f"{name} {len(reserved[name][0])} tracks" for name in reserved) + ")",
     }
+    # Each planted violation must be among the items, or the check missed it.
+    for key in titles:
+        if args.plant and key not in expected:
+            print(f"planted {key} violation: none could be planted")
+        elif args.plant:
+            found = any(item.startswith(expected[key]) for item in violations[key])
+            print(f"planted {key} violation: {'reported' if found else 'NOT reported'} ({expected[key]})")
+
     failed = False
     for key, title in titles.items():
         items = violations[key]

@@ -10,7 +10,7 @@ channel), pairs each point's I with its delayed Q, and computes max-log LLRs in
 tags, through a 512-beat FIFO in two 256x64 SRAMs. The block is one flat
 level in ASAP7 with a 1.06 GHz core clock and an 800 MHz fabric clock.
 
-![Placed t2_demap: bank wall with four channels, demapper in the south-east, LLR macros on the east edge](runs/t2_demap_layout.png)
+![t2_demap after routing (run r5): bank wall with four channels, demapper in the south-east, LLR macros on the east edge](runs/t2_demap_layout.png)
 
 **State.** The block is not signed off. The RTL, the testbench and the flow
 through global routing are in place. Placed timing at SS meets the 5% goal
