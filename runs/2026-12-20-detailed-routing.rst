@@ -79,7 +79,7 @@ Own checks on r5's final database
    * - ``make xprop`` on ``6_final.v``
      - passes
    * - ``make scan-sim`` on ``6_final.v``
-     - see below
+     - passes: all 16 chains shift (734 s in Icarus)
 
 Every one of the 1,703 trunk nets has some wire below M6. The router
 reaches the cells' M1 pins from the M6 and M7 guides through the pin's
@@ -131,3 +131,49 @@ final, apart from the ECO stage and fillers). No such run is a sign-off.
 * ``make check-rules`` passes on that database (no wires yet; 6,888 padded
   cells, 1,591,285 net shapes) and ``make check-rules-bad`` fails on its
   three planted violations, one of each kind, as it must.
+
+First whole sign-off run
+------------------------
+
+``signoff run signoff/t2_demap.toml --record`` on r5's final database, GDS
+and netlist, in both modes and at SS, TT and FF. Its verdict is FAIL for a
+reason of our own as well as the design's: ``signoff/pending`` still held
+rows for checks that now pass (antenna, structure, crossings, equiv, grid,
+gatesim, placement, macros, parasitics, corners, power, rtl, sdc,
+constrained, exceptions, ir), and a row under which nothing fails fails
+the run. The rows were corrected while it ran, but the run reads the file
+when it starts. Apart from those rows, these checks passed: lock, size,
+design, bench, coverage, mutants, gatesim, equiv, rtl, structure,
+crossings, placement, macros, grid, antenna, parasitics, corners, power,
+ir, sdc, constrained and exceptions. What failed on the design::
+
+    slack       setup/func/SS -0.17173 ns, scan_in[11] to u_beat_fifo/g_slot[15].slot_data[44]$_DFF_P_/SI; 2 of 31356 endpoints
+                hold/func/SS -0.009347 ns, scan_in[15] to u_demap/g_lane[0].u_llr/signed_low[15]$_DFF_P_/SI; 3 of 31334 endpoints
+                hold/func/FF -0.006194 ns, the same path; 7 of 31334 endpoints
+    electrical  slew/func/SS: 14 pins over; worst u_scatter/_5044_/B2 0.3882 ns (at most 0.32)
+    clocks      slew/func/TT: 91.075 ps (at most 60), u_demap/g_unit[2].u_distance_unit/square_i_kept[12]$_DFF_P_/CLK; 62 of 15272 pins over
+    drc         gds/wires: 18 wires, vias or pins of the database are missing from the GDS
+                V1.M2.EN.2 45709, M3.S.6 4109, M2.S.6 813, V1.S.3 22, M4.S.2 10, M2.S.2 1 (179 of 891 windows)
+    lvs         gds/wires: the same 18 pieces
+
+Both setup misses start at scan inputs and end on SI pins. The flow keeps
+only the hold checks of those paths after the tree, because they serve only
+the 200 MHz shift, but sign-off times them at the functional clock too. The
+missing GDS pieces are M2 wire ends of about 21 nm (``u_demap/g_unit[17]``
+net ``_0124_`` at 118.548 um, 9.288 um, for one). The router's checker, run
+afresh by sign-off on the DEF it writes, marks Min Area at M1-M2-M3 via
+stacks whose M2 is only the 28 by 18 nm landing (``net12249`` at 80.959 um,
+2.268 um), so the deck's V1.M2.EN.2 markers are likely the same landings.
+The flow's router reported none of these. Finding why is the next step
+for routing, before the ECO stage runs on a routed database.
+
+A second whole run with the corrected rows was started on the same
+database.
+
+RTL freeze
+----------
+
+No report of these runs calls for an RTL change: every logic and function
+check passes on r5's netlists, and each miss above is one of timing repair,
+clock tree or routing. The RTL is frozen at ``1a1f720``. A later RTL change
+needs a reason from a report, a review or a failing test.

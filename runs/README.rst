@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each flow run that decided something. Times are at SS with 5%
+The RTL is frozen at ``1a1f720`` (see the detailed routing record). One row
+for each flow run that decided something. Times are at SS with 5%
 OCV and ideal clocks, at detailed placement. Cell counts are from
 synthesis. The records beside this file give the reports and what followed.
 

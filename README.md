@@ -12,15 +12,18 @@ level in ASAP7 with a 1.06 GHz core clock and an 800 MHz fabric clock.
 
 ![t2_demap after routing (run r5): bank wall with four channels, demapper in the south-east, LLR macros on the east edge](runs/t2_demap_layout.png)
 
-**State.** The block is not signed off. The RTL, the testbench and the flow
-through global routing are in place. Placed timing at SS meets the 5% goal
-in both clocks, and after the clock tree and global routing (run `r5`)
-setup and hold are met with the flow's estimates and no overflow. No run
-has finished detailed routing yet, so there is no GDS and no whole sign-off
-run, and every check that needs them stands in `signoff/pending`. The clock
-tree meets 80 ps of skew but not 350 ps of insertion delay. RTL freeze has
-not been declared. The figures below come from commit `1a1f720` (runs `r4`
-and `r5` in `runs/`), unless a row says otherwise.
+**State.** The block is not signed off. Run `r5` took the RTL of commit
+`1a1f720` through detailed routing, which ended with no violations, to a GDS.
+The first whole sign-off run on it is in `runs/signoff.csv`, and its misses
+stand in `signoff/pending`: setup and hold on scan inputs, 14 slew limits,
+clock slew at one demapper leaf, the deck's markers at via landings on M2
+and 18 short M2 wire pieces missing from the GDS. The ECO stage that would
+repair the timing misses was not run on `r5`. The clock tree misses 350 ps
+of insertion delay and, at SS on the routed design, 80 ps of skew. Trunk
+nets still reach their pins through short wires below M6, so the routed
+database report fails. The RTL is frozen at `1a1f720`: no report of these
+runs calls for an RTL change. The figures below come from run `r5` (records
+in `runs/`), unless a row says otherwise.
 
 ## Targets
 
@@ -28,21 +31,22 @@ and `r5` in `runs/`), unless a row says otherwise.
 | --- | --- | --- | --- |
 | core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | met, worst +23.2 ps | `make place`, ideal clocks |
 | fabric clock, setup at SS | 1.25 ns | met, worst +184.6 ps | `make place`, ideal clocks |
-| hold at SS and FF | met | met after global routing (+10 ps margin) with 14,232 and 3,302 hold buffers; not timed by sign-off | run `r5`, global-route parasitics |
+| setup and hold, extracted | met at every corner | setup misses only from scan inputs into flops' SI pins (-171.7 ps at SS, `scan_in[11]`, 2 endpoints); hold misses at 3 endpoints at SS (-9.3 ps) and 7 at FF (-6.2 ps), worst from `scan_in[15]`, the rest between flops by under 2 ps | sign-off run on `r5` |
 | uncertainty, port budgets, derates | 28/38 ps setup, 8 ps hold; 425/470/500 ps; 5% and 10% on SRAMs | in the SDC; `signoff --early` sdc, constrained and exceptions pass | CI |
-| modes | func and 200 MHz shift | both in one SDC; shift timed only by `signoff --early` | CI |
+| modes | func and 200 MHz shift | both in one SDC, both timed by the sign-off run on `r5` | sign-off run on `r5` |
 | scan | full scan | 16 chains, 14 on clk (966 to 967 flops), 2 on aclk (868) | `make check-floorplan` |
-| scan shift | every chain shifts | 16 chains pass, a cut chain fails (commit `032bafd`, placed and clock-tree databases) | `make scan-sim` |
-| no unknown control output after reset | four-state simulation | pass on the synthesized netlist; fails without the power-up `rst_n` | `make xprop` |
+| scan shift | every chain shifts | 16 chains pass on the final netlist; a cut chain fails (shown on `032bafd`) | `make scan-sim` |
+| no unknown control output after reset | four-state simulation | pass on the final netlist; fails without the power-up `rst_n` (shown on the synthesized netlist) | `make xprop` |
 | clock gating | gated groups as planned | 185 clock gates in the RTL, 249 after large gates are split for the tree | `make units`, `make clock-report` |
-| skew, insertion delay | 80 ps, 350 ps | clk 52 ps and 510 ps at SS, 47 ps and 366 ps at FF; aclk 28 ps and 264 ps at SS: skew met, insertion missed | `make clock-report` on the tree of run `r5`, placement estimates |
-| SLVT share | at most 32% | 17.2% after detailed placement | `make check-vt` |
+| skew, insertion delay | 80 ps, 350 ps | clk 93.6 ps and 461.9 ps at SS, 57.6 ps and 315.2 ps at FF; aclk 33.6 ps and 245.1 ps at SS: insertion and skew missed at SS | `make clock-report` on the final database with its SPEF |
+| SLVT share | at most 32% | 17.1% of 135,121 cells in the final database | `make check-vt` |
 | outline | 1.2:1 at 52% | 317.3 x 264.6 um (1.20:1), 53.0% after detailed placement | `make check-floorplan` |
 | pin sides, macro orientation | AXI north, command west, LLR east | pass | `make check-floorplan` |
-| IR drop | 2% per rail | not measured | needs the routed database |
+| IR drop | 2% per rail | 1.25% on VDD and 0.88% on VSS in the flow's final report; sign-off's ir check passes | `make final`, sign-off run on `r5` |
 | throughput | 280 256-QAM cells per 1,000 cycles | 296 | bench run `test=workload` |
-| size | about 50,000 placed cells | 116,632 synthesized, 113,240 placed before the tree | `make units`; open, see the plan |
-| DRC, LVS, routing | clean | global routing without overflow; detailed routing not run to the end | run `r5` |
+| size | about 50,000 placed cells | 116,632 synthesized, 135,121 in the final database | `make units`, `make check-vt`; open, see the plan |
+| product rules on the routed database | no trunk wire below M6, padding, free reserved tracks | trunk wires below M6 on all 1,703 trunk nets (13,136 pieces, 18% of trunk wiring); padding and reserved tracks pass | `make check-rules` |
+| DRC, LVS, routing | clean | the router ended clean; sign-off's deck and router check mark via landings on M2, and 18 short M2 pieces are missing from the GDS | sign-off run on `r5` |
 
 ## Open question for the customer
 
@@ -81,8 +85,9 @@ this repository.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/` |
-| `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml`; no run has reached the GDS yet |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/`; `make final` includes the ECO stage and the GDS |
+| `make redo-final` | the ECO stage, final report and GDS again, from the routed database |
+| `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml` |
 | `make check-floorplan`, `make check-vt`, `make picture` | the floorplan and scan check, the SLVT share and the layout picture, on the placed database |
 | `make clock-report`, `make clock-report-bad` | skew and insertion delay of each clock at each corner, and the same with a planted late bank clock, which must fail |
 | `make check-rules`, `make check-rules-bad` | the product rules on a routed database, and the same with one planted violation of each, which must fail |
