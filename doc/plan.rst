@@ -499,8 +499,12 @@ H-tree, so the prototype is not in the flow. With the pin at the south-west
 corner, 350 ps at SS looks out of reach for a tree of BUFx24 cells, and the
 target stays an open item.
 
-The figures on the routed and extracted design are not measured yet,
-because r2 stopped in global routing.
+On the routed and extracted design of run r5 (the same stage on the
+placement of ``1a1f720``), ``clk`` reaches its sinks at SS between 368 and
+462 ps with 94 ps of skew, and at FF between 258 and 315 ps with 58 ps.
+``aclk`` comes to 245 ps at SS with 34 ps of skew. The routed tree is faster than
+the placement estimate with M5 wires (458 to 510 ps) but more spread, so
+skew at SS now misses 80 ps as well.
 
 Resets
 ------
