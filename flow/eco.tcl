@@ -20,13 +20,23 @@ proc eco_say {text} {
 }
 
 # OpenRCX with the platform's rules, read back for every corner
-define_process_corner -ext_model_index 0 X
+# OpenRCX reorders the wires of the database that it extracts. In run r5 a
+# database written after it held shorts and bare via landings that the
+# router had not left, so the extraction runs on a copy in a session of
+# its own.
 proc eco_extract {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_eco_$tag.spef
-  write_spef $spef
+  set base $::env(RESULTS_DIR)/6_eco_$tag
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $base.spef"
+  close $script
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $base.tcl >& $::env(LOG_DIR)/6_eco_$tag.log
+  file delete $base.odb
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $base.spef
   }
 }
 

@@ -158,17 +158,46 @@ ir, sdc, constrained and exceptions. What failed on the design::
 
 Both setup misses start at scan inputs and end on SI pins. The flow keeps
 only the hold checks of those paths after the tree, because they serve only
-the 200 MHz shift, but sign-off times them at the functional clock too. The
-missing GDS pieces are M2 wire ends of about 21 nm (``u_demap/g_unit[17]``
-net ``_0124_`` at 118.548 um, 9.288 um, for one). The router's checker, run
-afresh by sign-off on the DEF it writes, marks Min Area at M1-M2-M3 via
-stacks whose M2 is only the 28 by 18 nm landing (``net12249`` at 80.959 um,
-2.268 um), so the deck's V1.M2.EN.2 markers are likely the same landings.
-The flow's router reported none of these. Finding why is the next step
-for routing, before the ECO stage runs on a routed database.
+the 200 MHz shift, but sign-off times them at the functional clock too.
 
-A second whole run with the corrected rows was started on the same
-database.
+The run ended ``SIGNOFF FAIL`` after 75 minutes in the routing check, which
+also found markers (``OPEN routing``, 5 of 23 items passed)::
+
+    rules/Corner_Spacing/M2: 1637    rules/Corner_Spacing/M3: 9851    rules/Corner_Spacing/M4: 2515
+    rules/Corner_Spacing/M5: 123     rules/Lef58EolKeepOut/M3: 27      rules/Lef58SpacingEndOfLine/M3: 7
+    figures: power_mw=113.86 setup_slack_ns=-0.17173 hold_slack_ns=-0.009347 wire_length_um=8.7854e+05
+
+Cause of the routing markers
+----------------------------
+
+The router left none of these. ``drt::check_drc`` on a 15 by 15 um box at
+the south edge (x 75 to 90 um) finds no marker in ``5_2_route.odb`` or
+``5_3_fillcell.odb``, and 76 in ``6_1_fill.odb`` (29 Min Area, 33 Rect Only,
+8 Metal Spacing, 6 Short, such as ``scan_in_4_buffered`` against
+``scan_in_5_buffered`` on M3). ``6_1_fill.odb`` is written by the ECO stage
+after it has extracted the design. Loading ``5_3_fillcell.odb`` and running
+only ``extract_parasitics`` gives the same 76 markers: OpenRCX reorders the
+wires of the database that it extracts, and a database written after it
+keeps the reordered wires. The flow's final report extracts only after it
+has written ``6_final.odb``, so only our stage was affected.
+
+``flow/eco.tcl`` now writes a copy, extracts it in an OpenROAD session of
+its own and reads back the SPEF. On ``5_3_fillcell.odb`` the same box then
+holds no marker, and the timing read is setup +3.6 ps and hold -11.4 ps at
+SS, hold -6.6 ps at FF. Both whole sign-off runs judged the database with
+the reordered wires. The deck's markers at M2 via landings and the 18 M2
+pieces missing from the GDS may come from the same reordering, which is not
+shown yet. r5's final stage was rerun with this change.
+
+Second whole run
+----------------
+
+The second run, on the same database with the corrected rows, was started
+at the end of the first. During it an accidental ``make`` in the checkout
+ran synthesis and the floorplan again into the same build folder and wrote
+``1_synth.v`` anew (same RTL and flow). The checks that read the
+synthesized netlist (size, equiv and gatesim's synthesized build) had
+finished before that, and r5's files were copied back afterwards.
 
 RTL freeze
 ----------

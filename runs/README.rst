@@ -5,6 +5,8 @@ The RTL is frozen at ``1a1f720`` (see the detailed routing record). One row
 for each flow run that decided something. Times are at SS with 5%
 OCV and ideal clocks, at detailed placement. Cell counts are from
 synthesis. The records beside this file give the reports and what followed.
+``signoff.csv`` is written by ``signoff run signoff/t2_demap.toml --record``
+and holds the main figures of the last recorded whole run.
 
 .. list-table::
    :header-rows: 1
