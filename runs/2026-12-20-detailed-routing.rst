@@ -199,6 +199,23 @@ ran synthesis and the floorplan again into the same build folder and wrote
 synthesized netlist (size, equiv and gatesim's synthesized build) had
 finished before that, and r5's files were copied back afterwards.
 
+It ended ``SIGNOFF OPEN``: 22 checks passed and every failure is on the
+pending list (routing, drc, lvs, slack, clocks, electrical), with the same
+figures as the first run::
+
+    SIGNOFF OPEN t2_demap (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Rerun of r5's final stage
+-------------------------
+
+With the extraction on a copy, r5's final stage was run again from
+``5_route.odb`` (the same renaming, and again no repair). The test box holds
+no marker in the new ``6_final.odb``, and the new GDS is 260 MB against
+242 MB. ``signoff run --only drc,lvs`` on it (no sign-off)::
+
+    PASS  lvs          7 of 7 items passed, 340 s
+
 RTL freeze
 ----------
 
