@@ -14,19 +14,20 @@ level in ASAP7 with a 1.06 GHz core clock and an 800 MHz fabric clock.
 
 **State.** The block is not signed off. Run `r5` took the RTL of commit
 `1a1f720` through detailed routing, which ended with no violations, to a GDS.
-The first whole sign-off run on it is in `runs/signoff.csv`, and its misses
-stand in `signoff/pending`: setup and hold on scan inputs, 14 slew limits,
-clock slew at one demapper leaf, router-check and deck markers, and 18
-short M2 wire pieces missing from the GDS. The router-check markers came
-from our ECO stage, which wrote the database after OpenRCX had reordered
-its wires; the stage now extracts a copy in a session of its own, and the
-routed design is to be judged again. The ECO repair of the timing misses
-has not run yet. The clock tree misses 350 ps of insertion delay and, at SS
-on the routed design, 80 ps of skew. Trunk nets still reach their pins
-through short wires below M6, so the routed database report fails. The RTL
-is frozen at `1a1f720`: no report of these runs calls for an RTL change. The
-figures below come from run `r5` (records in `runs/`), unless a row says
-otherwise.
+The second whole sign-off run on it ended `SIGNOFF OPEN` (figures in
+`runs/signoff.csv`), with every miss in `signoff/pending`: setup and hold on
+scan inputs, 14 slew limits, clock slew at one demapper leaf, router-check
+and deck markers, and 18 short M2 wire pieces missing from the GDS. The
+markers and the missing pieces came from our ECO stage, which wrote the
+database after OpenRCX had reordered its wires. The stage now extracts a
+copy in a session of its own, and the GDS of r5's final stage, rerun so,
+passes drc and lvs in a partial sign-off run; a whole run on it is still to
+come. The ECO repair of the timing misses has not run yet. The clock tree
+misses 350 ps of insertion delay and, at SS on the routed design, 80 ps of
+skew. Trunk nets still reach their pins through short wires below M6, so
+the routed database report fails. The RTL is frozen at `1a1f720`: no report
+of these runs calls for an RTL change. The figures below come from run `r5`
+(records in `runs/`), unless a row says otherwise.
 
 ## Targets
 
@@ -49,7 +50,7 @@ otherwise.
 | throughput | 280 256-QAM cells per 1,000 cycles | 296 | bench run `test=workload` |
 | size | about 50,000 placed cells | 116,632 synthesized, 135,121 in the final database | `make units`, `make check-vt`; open, see the plan |
 | product rules on the routed database | no trunk wire below M6, padding, free reserved tracks | trunk wires below M6 on all 1,703 trunk nets (13,136 pieces, 18% of trunk wiring); padding and reserved tracks pass | `make check-rules` |
-| DRC, LVS, routing | clean | the router ended clean; in the final database, written after extraction had reordered its wires, sign-off's router check and deck find markers, and 18 short M2 pieces are missing from the GDS | sign-off run on `r5` |
+| DRC, LVS, routing | clean | the router ended clean; the final database, written after extraction had reordered its wires, fails sign-off's routing, drc and lvs; rerun with extraction on a copy, drc and lvs pass (routing not yet checked) | sign-off runs on `r5` |
 
 ## Open question for the customer
 
