@@ -216,7 +216,10 @@ no marker in the new ``6_final.odb``, and the new GDS is 260 MB against
     PASS  drc          3 of 3 items passed, 1054 s   (179 of 891 windows)
 
 So the deck's markers at M2 via landings and the 18 missing GDS pieces came
-from the same reordering. The routing check and the other checks have not
+from the same reordering. On the new database ``make check-rules`` finds
+13,034 trunk wire pieces below M6 (13,136 before), padding and reserved
+tracks still pass, and ``make clock-report`` gives the same figures as
+above. The routing check and the other checks have not
 been run on the new database, which a third whole run must judge.
 
 RTL freeze

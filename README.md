@@ -49,7 +49,7 @@ of these runs calls for an RTL change. The figures below come from run `r5`
 | IR drop | 2% per rail | 1.25% on VDD and 0.88% on VSS in the flow's final report; sign-off's ir check passes | `make final`, sign-off run on `r5` |
 | throughput | 280 256-QAM cells per 1,000 cycles | 296 | bench run `test=workload` |
 | size | about 50,000 placed cells | 116,632 synthesized, 135,121 in the final database | `make units`, `make check-vt`; open, see the plan |
-| product rules on the routed database | no trunk wire below M6, padding, free reserved tracks | trunk wires below M6 on all 1,703 trunk nets (13,136 pieces, 18% of trunk wiring); padding and reserved tracks pass | `make check-rules` |
+| product rules on the routed database | no trunk wire below M6, padding, free reserved tracks | trunk wires below M6 on all 1,703 trunk nets (13,136 pieces, 18% of trunk wiring; 13,034 on the rerun final database); padding and reserved tracks pass | `make check-rules` |
 | DRC, LVS, routing | clean | the router ended clean; the final database, written after extraction had reordered its wires, fails sign-off's routing, drc and lvs; rerun with extraction on a copy, drc and lvs pass (routing not yet checked) | sign-off runs on `r5` |
 
 ## Open question for the customer
