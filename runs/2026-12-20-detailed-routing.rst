@@ -53,8 +53,8 @@ the stage only extracted and timed the routed design (``reports/eco.txt``)::
 
 The worst hold paths start at ``scan_in[15]`` and end on a flop of the
 demapper's LLR stage, 378 ps down the tree. The slew misses are six
-``u_scatter`` gate inputs at 378 to 388 ps (limit 320 ps), five demapper
-sample flops and three more, all under 16 ps over. The final report reads
+``u_scatter`` gate inputs at 378 to 388 ps (limit 320 ps), four demapper
+sample flops and four more, all under 16 ps over. The final report reads
 56% utilization (47,161 um2) and a static drop of 1.25% on VDD and 0.88%
 on VSS. The GDS is ``6_final.gds`` (242 MB), without the SRAMs' layouts,
 which the platform leaves empty (``GDS_ALLOW_EMPTY``).
