@@ -51,7 +51,7 @@ SESSION = $(ORFS) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(PROJECT)/$(2)
 .NOTPARALLEL:
 .PHONY: all ci signoff synth floorplan place cts route final gds ci-flow ci-check units place-timing \
 	check-floorplan check-floorplan-bad check-rules check-rules-bad signoff-early floorplan-inputs rules \
-	clock-report clock-report-bad \
+	clock-report clock-report-bad check-scan-inputs check-scan-inputs-cases \
 	redo-floorplan redo-place redo-cts redo-route redo-final runtimes clean clean-place
 
 all: place
@@ -65,7 +65,8 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan-bad CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-vt CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) --no-print-directory check-scan-inputs-cases
+	@echo "ci: 9 passed, 0 failed"
 
 signoff: final
 	signoff run signoff/t2_demap.toml
@@ -186,6 +187,32 @@ check-rules-bad:
 		! grep -q "^PRODUCT RULES FAIL" $(BUILD)/check_rules_bad.txt; then \
 		echo "error: the product rule check did not report each planted violation" >&2; exit 1; fi; \
 	echo "the product rule check reported each planted violation and failed, as it must"
+
+# Proof of the func-mode setup exception on the scan inputs (constraints):
+# every scan input reaches only SI pins, whose flip-flops take SE from scan_en
+# and ignore SI while it is low. make check-scan-inputs-cases runs the check
+# on the cases in tests/cases/scan_inputs: the good one must pass, and each
+# bad one must fail with the failure that it plants.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_LIBERTY = --liberty '$(ASAP7_LIB)/asap7sc7p5t_SEQ_*_SS_*.lib' --liberty '$(ASAP7_LIB)/asap7sc7p5t_INVBUF_*_SS_*.lib.gz'
+SCAN_CASES = tests/cases/scan_inputs
+check-scan-inputs:
+	$(PYTHON) scripts/check_scan_inputs.py --netlist $(SCAN_NETLIST) $(SCAN_LIBERTY)
+
+check-scan-inputs-cases:
+	$(PYTHON) scripts/check_scan_inputs.py --netlist $(SCAN_CASES)/good.v $(SCAN_LIBERTY)
+	set -e; mkdir -p $(BUILD); \
+	for case in bad_d_pin:"reaches r2/D" bad_enable:"r0/SE is scan_en inverted" bad_cell:"next_state depends on SI"; do \
+		name=$${case%%:*}; expect=$${case#*:}; \
+		if $(PYTHON) scripts/check_scan_inputs.py --netlist $(SCAN_CASES)/$$name.v $(SCAN_LIBERTY) \
+			--liberty $(SCAN_CASES)/bad_cell.lib > $(BUILD)/scan_inputs_$$name.txt 2>&1; then \
+			cat $(BUILD)/scan_inputs_$$name.txt; echo "error: the scan-input check passed $$name" >&2; exit 1; fi; \
+		cat $(BUILD)/scan_inputs_$$name.txt; \
+		grep -q "^FAIL: .*$$expect" $(BUILD)/scan_inputs_$$name.txt && grep -q "^SCAN INPUTS FAIL" $(BUILD)/scan_inputs_$$name.txt || \
+			{ echo "error: the scan-input check did not report '$$expect' on $$name" >&2; exit 1; }; \
+	done; \
+	echo "the scan-input check passed the good case and failed each bad case, as it must"
 
 # Four-state reset check of a gate-level netlist in Icarus. XPROP_NO_RST_N=1
 # leaves rst_n high at power-up, against the reset rules, and must fail.

@@ -108,6 +108,19 @@ set_output_delay {*}$clk_outside -max $other_budget $scan_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
 set_output_delay {*}$aclk_outside -max $other_budget -add_delay $scan_outputs
 set_output_delay {*}$aclk_outside -min 0 -add_delay $scan_outputs
+# In func, scan_en is held low, so no scan flop takes its SI pin and no
+# scan input reaches a register's next state. Their setup is timed in shift,
+# at the shift clock; in func they keep only a bound of one shift period,
+# which also stands for the crossing bound on the paths into the other
+# clock's chains, and their hold stays timed in both modes.
+# Proof: make check-scan-inputs, which traces every scan input of the final
+# netlist to SI pins alone and shows from the Liberty that each scan flop
+# ignores SI while SE is low. The flow's own copy of this exception, a setup
+# false path, is set once the tree is built (flow/clock.tcl).
+if {$signoff_session && $mode eq "func"} {
+  # Scan inputs carry no data in func (proof: make check-scan-inputs), so one shift period bounds them.
+  set_max_delay -ignore_clock_latency 5000 -from [get_ports {scan_in[*]}]
+}
 
 # resets
 # rst_n and aresetn are asynchronous and enter two-flop synchronizers (and,
