@@ -570,3 +570,23 @@ the cells are legalized, every net whose pins changed or moved loses its
 wires, and global routing (incremental) and detailed routing route those
 nets again before the fillers go back. The stage then extracts and reports
 again. ``make redo-final`` reruns it with the final report and the GDS.
+
+Before the repair, the stage splits clock leaf nets whose far pins see too
+slow an edge. Sign-off holds clock-pin slew to 60 ps at TT, which the flow
+cannot time, so the stage takes 50 ps at the slow corner as its bound: in
+run r5 every clock pin over 60 ps at TT was over 61 ps at SS in sign-off's
+figures. On each leaf net with pins over the bound, those pins move onto one
+more ``BUFx24_ASAP7_75t_SL``, the tree's own master, placed at their centre
+(``insert_buffer -load_pins``). Their new latency is timed and repaired with
+the rest.
+
+The extraction runs on a copy of the database in an OpenROAD session of its
+own, because OpenRCX reorders the wires of the database that it extracts.
+
+The stage's first run with the repair, on r5's routed database, stopped
+before it ended (the run record "ECO attempt on r5"): the detailed router
+took an hour an iteration over the whole die at 42 GB, kept 2,420 M1 and
+1,656 M2 spacing markers from one iteration to the next, and stopped in its
+third iteration with ``DRT-1231``, a pin without an access point, on the SI
+pin of a demapper flop. The stage stays as written until that is understood;
+a routed database's misses are not yet repaired.

@@ -55,7 +55,64 @@ proc eco_misses {tag} {
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   eco_say "$tag: $slew slew and $cap capacitance limit violations"
-  return [expr {$misses + $slew + $cap}]
+  set hot [eco_hot_clock_pins]
+  set clock_pins 0
+  dict for {net pins} $hot {
+    incr clock_pins [llength $pins]
+  }
+  eco_say "$tag: $clock_pins clock pins on [dict size $hot] nets over $::eco_clock_slew_limit ps of slew at the slow corner"
+  return [expr {$misses + $slew + $cap + $clock_pins}]
+}
+
+# Register clock pins whose slow-corner slew exceeds the limit, grouped by
+# the net that clocks them. Sign-off holds clock slew to 60 ps at TT; the
+# flow has no TT view, and in run r5 every clock pin over 60 ps at TT was
+# over 61 ps at SS in sign-off's own figures, so 50 ps at the slow corner
+# is the margin taken here.
+set ::eco_clock_slew_limit 50.0
+proc eco_hot_clock_pins {} {
+  set hot [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
+    if {$slew > $::eco_clock_slew_limit} {
+      set net [get_nets -of_objects $pin]
+      set ::eco_net_object([get_full_name $net]) $net
+      dict lappend hot [get_full_name $net] [list $pin $slew]
+    }
+  }
+  return $hot
+}
+
+# A leaf net whose far pins see too slow a clock edge gets one more tree
+# buffer, at the middle of those pins, and they move onto it. The tree's own
+# master is used. Their new latency is timed and repaired with the rest.
+proc eco_split_clock_leaves {hot} {
+  set count 0
+  dict for {net pins} $hot {
+    set loads {}
+    set xs 0.0
+    set ys 0.0
+    foreach entry $pins {
+      set pin [lindex $entry 0]
+      lappend loads $pin
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set box [$inst getBBox]
+      set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+      set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set n [llength $loads]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {$xs / $n / $dbu}]
+    set y [expr {$ys / $n / $dbu}]
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net $::eco_net_object($net) \
+      -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_clock_split$count -net_name eco_clock_split_net$count
+    eco_say [format "clock leaf %s: %d pins over %.0f ps moved to eco_clock_split%d at (%.1f, %.1f) um" \
+      $net $n $::eco_clock_slew_limit $count $x $y]
+    incr count
+  }
+  return $count
 }
 
 # Every signal net with its pins and their instances' places and masters
@@ -89,6 +146,8 @@ set before [eco_net_signatures $block]
 
 remove_fillers
 global_route -start_incremental
+set split [eco_split_clock_leaves [eco_hot_clock_pins]]
+eco_say "clock leaves split: $split"
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -471,8 +471,9 @@ def check(args):
         else:
             failures.append(f"{master}: next_state depends on {args.si_pin} while {args.se_pin} = 0 (at {assignment})")
 
+    masters = len(set(flops.values()))
     print(f"{len(scan_inputs)} scan inputs, {len(flops)} scan flip-flops reached, "
-          f"{len(set(flops.values()))} masters, {len(liberty_files)} Liberty files, netlist {args.netlist}")
+          f"{masters} master{'' if masters == 1 else 's'}, {len(liberty_files)} Liberty files, netlist {args.netlist}")
     for failure in failures[:50]:
         print("FAIL: " + failure)
     if len(failures) > 50:
