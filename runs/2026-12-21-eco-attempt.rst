@@ -96,3 +96,29 @@ Third whole sign-off run
 ``signoff run signoff/t2_demap.toml --record`` on the final database, GDS and
 netlist of r5's rerun final stage (extraction on a copy, no repair), with
 the scan-input bound in the SDC and no pending rows for routing, drc and lvs.
+
+The run ended ``SIGNOFF OPEN``: 25 checks pass, and slack, clocks and
+electrical fail only under their pending rows. It took 54 minutes, the
+routing check the longest (3,219 s)::
+
+    PASS  routing      6 of 6 items passed, 3219 s     (rules: 0 violations; 0 shorts; 0 of 134603 nets open)
+    PASS  drc          3 of 3 items passed, 1407 s     (258 rules of the deck; 0 pieces missing from the GDS)
+    PASS  lvs          7 of 7 items passed, 1044 s
+    OPEN  slack        30 of 36 items passed
+          hold/func/SS -0.009347 ns, scan_in[15] to u_demap/g_lane[0].u_llr/signed_low[15]$_DFF_P_/SI; 3 of 31334 endpoints
+                       (the others: a flop-to-flop path at -1.0 ps, scan_in[13] at -0.8 ps)
+          hold/func/TT -0.005669 ns, the same path; 1 endpoint
+          hold/func/FF -0.006194 ns, the same path; 7 endpoints, the six others between flops by up to 1.5 ps
+          (the same in shift)
+    OPEN  electrical   slew/func/SS: 14 pins over; worst u_scatter/_5044_/B2 0.3882 ns (at most 0.32)
+    OPEN  clocks       slew/func/TT: 91.075 ps (at most 60), u_demap/g_unit[2].u_distance_unit/square_i_kept[12]$_DFF_P_/CLK; 62 of 15272 pins over
+    figures: setup_slack_ns=0.004504 hold_slack_ns=-0.009347 power_mw=113.86 wire_length_um=8.7854e+05 exceptions=9 excepted_endpoints=720
+
+* Setup is met in every mode and corner, +4.5 ps at SS: the scan-input
+  bound took the two misses of the second run away, and added one exception
+  and 16 excepted endpoints to the record.
+* The routing, drc and lvs misses of the first two runs are gone: they came
+  from the database that the ECO stage had written after extraction. The
+  router's own result, written unchanged, passes all three.
+* The remaining misses are those that the ECO repair was to mend: hold by
+  under 10 ps, 14 slew limits and the clock slew at 62 pins.

@@ -112,6 +112,16 @@ and holds the main figures of the last recorded whole run.
      - not run
      - 116,632
      - 53.0%
+   * - r5 ECO
+     - r5's routed database, flow ``a93f8ff``
+     - ECO stage, stopped in detailed routing (``DRT-1231`` in iteration 2)
+     - as r5 before the repair; repair: 6 slew and 20 hold buffers, 13 clock leaves split
+     - 0
+     - met
+     - not reported (incremental)
+     - router: 4,189 markers after iteration 1
+     - 116,632
+     - not written
 
 ``t2_demap_layout.png`` is written by ``make picture`` from the final
 database of run ``r5``. Blue cells are free, green cells belong to the bank

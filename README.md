@@ -14,20 +14,21 @@ level in ASAP7 with a 1.06 GHz core clock and an 800 MHz fabric clock.
 
 **State.** The block is not signed off. Run `r5` took the RTL of commit
 `1a1f720` through detailed routing, which ended with no violations, to a GDS.
-The second whole sign-off run on it ended `SIGNOFF OPEN` (figures in
-`runs/signoff.csv`), with every miss in `signoff/pending`: setup and hold on
-scan inputs, 14 slew limits, clock slew at one demapper leaf, router-check
-and deck markers, and 18 short M2 wire pieces missing from the GDS. The
-markers and the missing pieces came from our ECO stage, which wrote the
-database after OpenRCX had reordered its wires. The stage now extracts a
-copy in a session of its own, and the GDS of r5's final stage, rerun so,
-passes drc and lvs in a partial sign-off run; a whole run on it is still to
-come. The ECO repair of the timing misses has not run yet. The clock tree
-misses 350 ps of insertion delay and, at SS on the routed design, 80 ps of
-skew. Trunk nets still reach their pins through short wires below M6, so
-the routed database report fails. The RTL is frozen at `1a1f720`: no report
-of these runs calls for an RTL change. The figures below come from run `r5`
-(records in `runs/`), unless a row says otherwise.
+The third whole sign-off run, on the final database of r5's final stage
+rerun with extraction on a copy, ended `SIGNOFF OPEN` (figures in
+`runs/signoff.csv`): 25 checks pass, routing, drc and lvs among them, and
+setup is met at every corner (+4.5 ps at SS). Open, each a row in
+`signoff/pending`: hold by up to 9.3 ps (worst from `scan_in[15]`, the others
+by under 2 ps), 14 slew limits in the scatter unit and clock
+slew at 62 demapper clock pins. These are what the ECO stage's repair is
+for; its first run on r5's routed database stopped in detailed routing
+(`DRT-1231`, after 2 h 20 min and with spacing markers that did not move),
+so no repaired database exists yet. The clock tree misses 350 ps of
+insertion delay and, at SS on the routed design, 80 ps of skew. Trunk nets
+still reach their pins through short wires below M6, so the routed database
+report fails. The RTL is frozen at `1a1f720`: no report of these runs calls
+for an RTL change. The figures below come from run `r5` (records in
+`runs/`), unless a row says otherwise.
 
 ## Targets
 
@@ -35,9 +36,9 @@ of these runs calls for an RTL change. The figures below come from run `r5`
 | --- | --- | --- | --- |
 | core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | met, worst +23.2 ps | `make place`, ideal clocks |
 | fabric clock, setup at SS | 1.25 ns | met, worst +184.6 ps | `make place`, ideal clocks |
-| setup and hold, extracted | met at every corner | setup misses only from scan inputs into flops' SI pins (-171.7 ps at SS, `scan_in[11]`, 2 endpoints); hold misses at 3 endpoints at SS (-9.3 ps) and 7 at FF (-6.2 ps), worst from `scan_in[15]`, the rest between flops by under 2 ps | sign-off run on `r5` |
+| setup and hold, extracted | met at every corner | setup met, +4.5 ps at SS; hold misses at 3 endpoints at SS (-9.3 ps), 1 at TT (-5.7 ps) and 7 at FF (-6.2 ps), worst from `scan_in[15]`, the others by under 2 ps (`scan_in[13]` and flop-to-flop paths) | third whole sign-off run on `r5` |
 | uncertainty, port budgets, derates | 28/38 ps setup, 8 ps hold; 425/470/500 ps; 5% and 10% on SRAMs | in the SDC; `signoff --early` sdc, constrained and exceptions pass | CI |
-| modes | func and 200 MHz shift | both in one SDC, both timed by the sign-off run on `r5` | sign-off run on `r5` |
+| modes | func and 200 MHz shift | both in one SDC, both timed by the sign-off runs on `r5`; in func the scan inputs are bounded by one shift period, with a proof (`make check-scan-inputs`) | sign-off run on `r5` |
 | scan | full scan | 16 chains, 14 on clk (966 to 967 flops), 2 on aclk (868) | `make check-floorplan` |
 | scan shift | every chain shifts | 16 chains pass on the final netlist; a cut chain fails (shown on `032bafd`) | `make scan-sim` |
 | no unknown control output after reset | four-state simulation | pass on the final netlist; fails without the power-up `rst_n` (shown on the synthesized netlist) | `make xprop` |
@@ -50,7 +51,7 @@ of these runs calls for an RTL change. The figures below come from run `r5`
 | throughput | 280 256-QAM cells per 1,000 cycles | 296 | bench run `test=workload` |
 | size | about 50,000 placed cells | 116,632 synthesized, 135,121 in the final database | `make units`, `make check-vt`; open, see the plan |
 | product rules on the routed database | no trunk wire below M6, padding, free reserved tracks | trunk wires below M6 on all 1,703 trunk nets (13,136 pieces, 18% of trunk wiring; 13,034 on the rerun final database); padding and reserved tracks pass | `make check-rules` |
-| DRC, LVS, routing | clean | the router ended clean; the final database, written after extraction had reordered its wires, fails sign-off's routing, drc and lvs; rerun with extraction on a copy, drc and lvs pass (routing not yet checked) | sign-off runs on `r5` |
+| DRC, LVS, routing | clean | routing (0 violations, 0 shorts, 0 opens), drc (258 rules of the deck) and lvs pass | third whole sign-off run on `r5` |
 
 ## Open question for the customer
 
@@ -88,7 +89,7 @@ this repository.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database, the floorplan and SLVT checks and the scan-input proof's cases |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/`; `make final` includes the ECO stage and the GDS |
 | `make redo-final` | the ECO stage, final report and GDS again, from the routed database |
 | `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml` |
@@ -96,6 +97,7 @@ this repository.
 | `make clock-report`, `make clock-report-bad` | skew and insertion delay of each clock at each corner, and the same with a planted late bank clock, which must fail |
 | `make check-rules`, `make check-rules-bad` | the product rules on a routed database, and the same with one planted violation of each, which must fail |
 | `make xprop`, `make scan-sim` | four-state reset simulation of a netlist and a shift through every scan chain, both in Icarus |
+| `make check-scan-inputs`, `make check-scan-inputs-cases` | the proof behind the scan inputs' bound in func, on the final netlist, and the same on a good and three bad cases, which must pass and fail |
 
 The design is one flat level, so there is no flat-timing script across a
 hierarchy.
