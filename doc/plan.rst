@@ -563,8 +563,8 @@ After detailed routing, ``flow/eco.tcl`` runs as the stage that writes
 extracts the routed design with OpenRCX and the platform's rules, reads the
 parasitics for both corners, and reports the worst setup and hold slack at
 each corner and the slew and capacitance violations to ``reports/eco.txt``.
-Without a miss the routed database passes on unchanged. With one, the
-fillers come out, timing and electrical limits are repaired on the routed
+Without a miss the routed database passes on unchanged. With one, and
+with ``ECO_REPAIR=1``, the fillers come out, timing and electrical limits are repaired on the routed
 database (``repair_design``, then setup and hold with the flow's margins),
 the cells are legalized, every net whose pins changed or moved loses its
 wires, and global routing (incremental) and detailed routing route those
@@ -588,5 +588,7 @@ before it ended (the run record "ECO attempt on r5"): the detailed router
 took an hour an iteration over the whole die at 42 GB, kept 2,420 M1 and
 1,656 M2 spacing markers from one iteration to the next, and stopped in its
 third iteration with ``DRT-1231``, a pin without an access point, on the SI
-pin of a demapper flop. The stage stays as written until that is understood;
-a routed database's misses are not yet repaired.
+pin of a demapper flop. The repair therefore runs only with ``ECO_REPAIR=1``
+(``make redo-final ECO_REPAIR=1``). By default the stage reports the misses
+and passes the routed database on unchanged, the path that r5's final
+stage took; the misses are not yet repaired.

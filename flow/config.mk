@@ -87,8 +87,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/setup.tcl
 
 # ECO on the routed database: extraction, timing at both corners, and repair
-# of any miss before the final report (flow/eco.tcl)
+# of any miss before the final report (flow/eco.tcl). The repair runs only
+# with ECO_REPAIR=1: its first run stopped in detailed routing (DRT-1231),
+# so by default the stage reports the misses and passes the routed database
+# on unchanged, as in the final stage of run r5.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+export ECO_REPAIR ?= 0
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/setup.tcl

@@ -2,11 +2,12 @@
 #
 # Sourced as POST_DENSITY_FILL_TCL, with 5_route.odb loaded and already copied
 # to 6_1_fill.odb. The routed design is extracted and timed at both corners.
-# Where setup, hold, slew or capacitance miss, timing is repaired on the
-# routed database: fillers out, repair, detailed placement, the wires of every
-# net whose pins changed or moved destroyed, incremental global routing,
-# detailed routing, fillers back. The result is written over 6_1_fill.odb.
-# Without a miss the copy stands unchanged. Every figure goes to
+# With ECO_REPAIR=1, where setup, hold, slew, capacitance or clock slew miss,
+# timing is repaired on the routed database: fillers out, clock leaves
+# split, repair, detailed placement, the wires of every net whose pins
+# changed or moved destroyed, incremental global routing, detailed routing,
+# fillers back. The result is written over 6_1_fill.odb. Without a miss, or
+# without ECO_REPAIR=1, the copy stands unchanged. Every figure goes to
 # reports/eco.txt.
 
 source $::env(FLOW_DIR)/setup.tcl
@@ -137,6 +138,11 @@ eco_extract before
 set misses [eco_misses before]
 if {$misses == 0} {
   eco_say "no miss: the routed database stands unchanged"
+  close $::eco_report
+  return
+}
+if {!([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1")} {
+  eco_say "$misses misses; the repair is off (ECO_REPAIR=1 runs it), so the routed database stands unchanged"
   close $::eco_report
   return
 }

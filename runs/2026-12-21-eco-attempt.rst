@@ -87,8 +87,23 @@ router started, and the run was stopped there. What it shows:
   large can run beside it. A sign-off routing check started beside it was
   stopped at 45 GB in use.
 
-No database came out of the attempt, so no miss was repaired. The ECO stage
-is not changed further until the cause of the stuck markers is known.
+No database came out of the attempt, so no miss was repaired. The repair
+now runs only with ``ECO_REPAIR=1``; by default the stage reports the misses
+and passes the routed database on, as in r5's final stage, so that ``make
+final`` from committed files does not stop in the router. It is not changed
+further until the cause of the stuck markers is known. ``do-finish`` from
+r5's ``5_route.odb`` with the stage so (without r5's padding renames) ended
+with the report alone::
+
+    before slow: worst setup slack 3.6 ps, worst hold slack -11.4 ps
+    before fast: worst setup slack 203.3 ps, worst hold slack -6.6 ps
+    before: 14 slew and 0 capacitance limit violations
+    before: 133 clock pins on 13 nets over 50.0 ps of slew at the slow corner
+    149 misses; the repair is off (ECO_REPAIR=1 runs it), so the routed database stands unchanged
+
+Its slacks differ from r5's final stage by under 1 ps; that run renamed the
+padding nets first, and which of its nets the SPEF then annotates
+differently was not looked into.
 
 Third whole sign-off run
 ------------------------

@@ -91,7 +91,7 @@ this repository.
 | --- | --- |
 | `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff`, the flow through global placement, `signoff --early` on the placed database, the floorplan and SLVT checks and the scan-input proof's cases |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/`; `make final` includes the ECO stage and the GDS |
-| `make redo-final` | the ECO stage, final report and GDS again, from the routed database |
+| `make redo-final` | the ECO stage, final report and GDS again, from the routed database; the ECO stage only reports the misses unless `ECO_REPAIR=1` is given (its repair has not yet run to the end) |
 | `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml` |
 | `make check-floorplan`, `make check-vt`, `make picture` | the floorplan and scan check, the SLVT share and the layout picture, on the placed database |
 | `make clock-report`, `make clock-report-bad` | skew and insertion delay of each clock at each corner, and the same with a planted late bank clock, which must fail |
