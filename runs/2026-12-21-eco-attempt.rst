@@ -40,8 +40,8 @@ is held low and SI is ignored, so these paths carry no data.
 ECO stage on r5's routed database
 ---------------------------------
 
-``do-finish`` from r5's ``5_route.odb`` with the committed
-``flow/eco.tcl`` (the clock leaf split included) and r5's padding renames
+``do-finish`` from r5's ``5_route.odb`` with ``flow/eco.tcl`` of
+``a93f8ff`` (the clock leaf split included) and r5's padding renames
 ahead of it, as in r5's final stage, eight threads.
 
 Before the repair, as in r5's final stage::
@@ -82,6 +82,12 @@ router started, and the run was stopped there. What it shows:
   between pins or via landings. r5's own router ended with none, so the ECO
   session brings them; which shapes they are is not known, because the
   router writes its report only at the end.
+* A probe, ``drt::check_drc`` on r5's ``5_route.odb`` as read from disk,
+  in a 60 by 60 um box (100 to 160 um in x and y), found 28 markers on M2 to
+  M5 (metal spacing, end of line, corner spacing), none on M1, with and
+  without the fillers. Sign-off's routing check, which reads the wires back
+  through DEF, finds none on the final database of the same routing. Why
+  the two differ, and whether it bears on the ECO's markers, is open.
 * The router of an ECO takes as long an iteration as the first routing and
   as much memory (42 GB), so one ECO round costs hours and nothing else
   large can run beside it. A sign-off routing check started beside it was
