@@ -88,6 +88,15 @@ router started, and the run was stopped there. What it shows:
   without the fillers. Sign-off's routing check, which reads the wires back
   through DEF, finds none on the final database of the same routing. Why
   the two differ, and whether it bears on the ECO's markers, is open.
+  Fillers out and ``detailed_placement`` on that database move no cell and
+  leave the same 28 markers in the box.
+* In the ECO, detailed placement moved existing cells (412 um in all) to
+  make room for the new ones, while only nets whose pins moved lost their
+  wires. A neighbour's via landing left beside a moved cell's M1 pins is one
+  way to get M1 spacing markers that the router does not clear; it has not
+  been shown. The next attempt should hold the unchanged cells LOCKED around
+  detailed placement, so that only new and resized cells move, and write the
+  router's report at every iteration (``-drc_report_iter_step``).
 * The router of an ECO takes as long an iteration as the first routing and
   as much memory (42 GB), so one ECO round costs hours and nothing else
   large can run beside it. A sign-off routing check started beside it was
