@@ -563,10 +563,11 @@ After detailed routing, ``flow/eco.tcl`` runs as the stage that writes
 extracts the routed design with OpenRCX and the platform's rules, reads the
 parasitics for both corners, and reports the worst setup and hold slack at
 each corner and the slew and capacitance violations to ``reports/eco.txt``.
-Without a miss the routed database passes on unchanged. With one, and
-with ``ECO_REPAIR=1``, the fillers come out, timing and electrical limits are repaired on the routed
-database (``repair_design``, then setup and hold with the flow's margins),
-the cells are legalized, every net whose pins changed or moved loses its
+Without a miss the routed database passes on unchanged. With one, and with
+``ECO_REPAIR=1``, the fillers come out, timing and electrical limits are
+repaired on the routed database (``repair_design``, then setup and hold with
+the flow's margins), the new and resized cells are legalized with every
+unchanged cell held LOCKED, every net whose pins changed or moved loses its
 wires, and global routing (incremental) and detailed routing route those
 nets again before the fillers go back. The stage then extracts and reports
 again. ``make redo-final`` reruns it with the final report and the GDS.

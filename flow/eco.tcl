@@ -151,13 +151,34 @@ set block [ord::get_db_block]
 set before [eco_net_signatures $block]
 
 remove_fillers
+# Each cell's master before the repair, so that unchanged cells can be held
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 set split [eco_split_clock_leaves [eco_hot_clock_pins]]
 eco_say "clock leaves split: $split"
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+# Unchanged cells are LOCKED while the new and resized ones are legalized,
+# so that no routed neighbour moves (in the first run, 412 um of moves left
+# M1 spacing markers that the router did not clear; the cause is not shown).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+eco_say "legalized with [llength $locked] unchanged cells held in place"
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires and are routed again.
@@ -178,7 +199,7 @@ eco_say "nets rerouted: $destroyed wires destroyed, [expr {[dict size $after] - 
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 -drc_report_iter_step 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1

@@ -94,9 +94,11 @@ router started, and the run was stopped there. What it shows:
   make room for the new ones, while only nets whose pins moved lost their
   wires. A neighbour's via landing left beside a moved cell's M1 pins is one
   way to get M1 spacing markers that the router does not clear; it has not
-  been shown. The next attempt should hold the unchanged cells LOCKED around
-  detailed placement, so that only new and resized cells move, and write the
-  router's report at every iteration (``-drc_report_iter_step``).
+  been shown. ``flow/eco.tcl`` now holds the unchanged cells LOCKED around
+  detailed placement, so that only new and resized cells move, and has the
+  router write its report at every iteration (``-drc_report_iter_step 1``).
+  On r5's routed database, with fillers out, that step held all 135,121
+  placed cells and legalized; the repair has not yet run with it.
 * The router of an ECO takes as long an iteration as the first routing and
   as much memory (42 GB), so one ECO round costs hours and nothing else
   large can run beside it. A sign-off routing check started beside it was
