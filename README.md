@@ -19,8 +19,8 @@ rerun with extraction on a copy, ended `SIGNOFF OPEN` (figures in
 `runs/signoff.csv`): 25 checks pass, routing, drc and lvs among them, and
 setup is met at every corner (+4.5 ps at SS). Open, each a row in
 `signoff/pending`: hold by up to 9.3 ps (worst from `scan_in[15]`, the others
-by under 2 ps), 14 slew limits in the scatter unit and clock
-slew at 62 demapper clock pins. These are what the ECO stage's repair is
+by under 2 ps), 14 slew limits (the worst in the scatter unit) and
+clock slew at 62 demapper clock pins. These are what the ECO stage's repair is
 for; its first run on r5's routed database stopped in detailed routing
 (`DRT-1231`, after 2 h 20 min and with spacing markers that did not move),
 so no repaired database exists yet. The clock tree misses 350 ps of
