@@ -502,6 +502,12 @@ the ``aclk`` tree.
   repeaters keeps the planned length. The distribution point is the free
   point that reaches the farthest group soonest from the pin, and among
   those the one with the least branch wire.
+* Distribution point. Every branch starts with a repeater at the point,
+  and one ``BUFx24`` drives at most 12 of these branch heads, so the point
+  holds several buffers side by side on the trunk's last net, each with the
+  heads of neighbouring directions. Run r11's single buffer drove all 36
+  heads, about 87 fF, with 67 to 70 ps of slew at TT on global-routing
+  parasitics against the limit of 60 ps; run r7's drove 19.
 * Trunk. A repeated line from the pin runs east and then north to the
   distribution point, with a repeater at least every 140 um.
 

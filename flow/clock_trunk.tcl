@@ -304,8 +304,34 @@ foreach point [lrange [trunk_steps [list [list $pin_x $pin_y] [list $point_x $pi
   set net [trunk_output [trunk_buffer $trunk_master clock_trunk_$index $net $x $y]]
   incr index
 }
-set source [trunk_buffer $trunk_master clock_point $net $point_x $point_y]
 utl::info FLW 773 [format "Trunk of %.1f um with %d repeaters." [trunk_um $trunk_length] $index]
+
+# The distribution point: buffers side by side on the trunk's last net, each
+# driving at most CLOCK_POINT_LOAD branch heads, taken in order of their
+# direction from the point. One buffer for all 36 heads of run r11 had 69 ps
+# of slew at TT on global-routing parasitics, against the 60 ps limit.
+set point_load $::env(CLOCK_POINT_LOAD)
+set point_count [expr {([llength $ends] + $point_load - 1) / $point_load}]
+set order {}
+set index 0
+foreach end $ends {
+  lappend order [list [expr {atan2([lindex $end 2] - $point_y, [lindex $end 1] - $point_x)}] $index]
+  incr index
+}
+set end_source [dict create]
+set position 0
+foreach entry [lsort -real -index 0 $order] {
+  set group [expr {$position * $point_count / [llength $ends]}]
+  dict set end_source [lindex $entry 1] $group
+  incr position
+}
+set sources {}
+for {set index 0} {$index < $point_count} {incr index} {
+  lappend sources [trunk_buffer $trunk_master \
+    [expr {$index == 0 ? "clock_point" : "clock_point_$index"}] $net $point_x $point_y]
+}
+utl::info FLW 779 "[llength $sources] distribution buffers for [llength $ends] branches,\
+  at most $point_load branch heads each."
 
 # One branch to each group of taps, all of the same length and cut into
 # the same number of equal segments. A near branch turns at a repeater that
@@ -321,6 +347,7 @@ set repeaters 0
 set branch 0
 set turn_grid [expr {round(1.0 * $dbu)}]
 foreach end $ends {
+  set source [lindex $sources [dict get $end_source $branch]]
   lassign $end end_taps end_x end_y
   set start [list $point_x $point_y]
   set finish [list $end_x $end_y]
@@ -395,7 +422,7 @@ if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
 set ruled 0
 foreach net [$block getNets] {
   if {[string match clock_trunk_* [$net getName]] || [string match clock_branch_* [$net getName]]
-    || [$net getName] eq "clock_point_net"} {
+    || [string match clock_point*_net [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr ruled
   }
