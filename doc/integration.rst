@@ -32,6 +32,24 @@ port       period    notes
 ``aclk``   1.25 ns   enters on the north edge beside the AXI pins
 =========  ========  =======================================================
 
+Insertion delay from the pin to the register and SRAM clock pins, and skew
+among them, on run r11's final database with the sign-off run's extraction
+(``make clock-report`` with ``CLOCK_SPEF_DIR`` set to its parasitics, one
+corner a session, propagated clocks):
+
+=========  ======  ===============================  ========
+clock      corner  insertion min / mean / max       skew
+=========  ======  ===============================  ========
+``clk``    SS      271.6 / 296.0 / 329.2 ps         57.6 ps
+``clk``    FF      196.9 / 216.4 / 245.7 ps         48.8 ps
+``aclk``   SS      135.6 / 154.4 / 167.6 ps         32.0 ps
+``aclk``   FF      93.3 / 104.5 / 116.5 ps          23.1 ps
+=========  ======  ===============================  ========
+
+``clk`` has 12,461 sinks, ten of them SRAM clock pins, and ``aclk`` 1,736.
+The port budgets below count from the mean arrival. The TT corner is
+timed by the sign-off run but not listed by this report.
+
 The two clocks are asynchronous. The block has its own synchronizers, so the
 chip needs no clock relation between them. Both resets are asynchronous
 inputs, active low, and are synchronized inside. Both must be asserted
@@ -129,6 +147,14 @@ The IR-drop budget of 2% per rail is the block's own share. The static
 analysis adds 3.0 mW for each 2048x39 macro and 1.0 mW for each 256x64
 macro, because their views carry no power data.
 
+On run r11's final database the sign-off run gave 105.6 mW at the
+workload's activity (the top-level bench's workload run, 100.8 us of
+activity without cell delays, so without glitch power): 56.3 mW in the ten
+SRAM macros, from their Liberty views and the figures above,
+16.8 mW in the clock network, 12.4 mW in sequential and 20.1 mW in
+combinational cells, 1.7 mW of leakage. The static IR drop was 1.19% (8.3
+mV), with ideal supplies at the block's M9 pins.
+
 Hand-off views
 --------------
 
@@ -137,7 +163,8 @@ the GDS and SPEF beside it by ``make handoff``, which puts them in
 ``build/handoff``. ``HANDOFF_ODB`` names another final database and
 ``HANDOFF_DIR`` another folder. The target reads each view back and fails
 when a view is missing or does not read back. On run r7's database it took
-13 minutes on four threads and needed 3 GB.
+13 minutes on four threads and needed 3 GB; on run r11's, 24 minutes on four
+threads beside a sign-off run.
 
 ======================  ====================================================  =================================================
 file                    contents                                              read back

@@ -507,7 +507,10 @@ the ``aclk`` tree.
   holds several buffers side by side on the trunk's last net, each with the
   heads of neighbouring directions. Run r11's single buffer drove all 36
   heads, about 87 fF, with 67 to 70 ps of slew at TT on global-routing
-  parasitics against the limit of 60 ps; run r7's drove 19.
+  parasitics against the limit of 60 ps; run r7's drove 19. Extracted, in
+  r11's sign-off run, no clock pin had more than 41.0 ps at TT, so the
+  estimate overstates these nets; with three buffers, run r12's insertion
+  delay at global routing was 15 ps shorter.
 * Trunk. A repeated line from the pin runs east and then north to the
   distribution point, with a repeater at least every 140 um.
 

@@ -309,7 +309,8 @@ utl::info FLW 773 [format "Trunk of %.1f um with %d repeaters." [trunk_um $trunk
 # The distribution point: buffers side by side on the trunk's last net, each
 # driving at most CLOCK_POINT_LOAD branch heads, taken in order of their
 # direction from the point. One buffer for all 36 heads of run r11 had 69 ps
-# of slew at TT on global-routing parasitics, against the 60 ps limit.
+# of slew at TT on global-routing parasitics, against the 60 ps limit; the
+# sign-off run on r11's extracted design found at most 41.0 ps.
 set point_load $::env(CLOCK_POINT_LOAD)
 set point_count [expr {([llength $ends] + $point_load - 1) / $point_load}]
 set order {}

@@ -102,7 +102,9 @@ export CLOCK_TAP_LIMIT = 8
 export CLOCK_BRANCH_TAPS = 6
 export CLOCK_SEGMENT = 140.0
 # Branch heads on one distribution buffer: run r11's single buffer drove 36
-# heads (87 fF at SS) with 69 ps of slew at TT on global-routing parasitics.
+# heads (87 fF at SS) with 69 ps of slew at TT on global-routing parasitics,
+# though its sign-off run, extracted, found no clock pin over 41.0 ps at TT.
+# Three buffers took 15 ps off the insertion delay at global routing (r12).
 export CLOCK_POINT_LOAD = 12
 export CLOCK_BALANCE_PADDING = 0
 export CTS_ARGS = -clk_nets aclk -sink_clustering_enable -distance_between_buffers $(CTS_BUF_DISTANCE) \

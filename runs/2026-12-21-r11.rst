@@ -51,11 +51,11 @@ The repair at global routing started from a hold slack of -8.1 ps at FF
 cause on the capture clock. The path launches from a flop on branch 9 and
 captures on branch 10, and the branches' segments lost different amounts::
 
-    segment                          r10 (ps)   r11 (ps)
-    clock_branch_9_0 -> 9_1            27.83      32.25
-    clock_branch_9_1 -> 9_2            23.26      23.09
-    clock_branch_10_0 -> 10_1          28.70      38.57
-    clock_branch_10_1 -> 10_2          30.34      42.06
+    wire and repeater, to the output of    r10 (ps)   r11 (ps)
+    clock_branch_9_1                         27.83      32.25
+    clock_branch_9_2                         23.26      23.09
+    clock_branch_10_1                        28.70      38.57
+    clock_branch_10_2                        30.34      42.06
 
 The two databases differ only in the rule's width on M6, the same
 global route and the same cells up to the repair, and the segments slowed
@@ -82,7 +82,11 @@ repeaters on 123 um segments (60.1 to 70.3 ps); seven are clock gates on
 one tap (60.6 to 61.2 ps). Run r7's point drove 19 heads, and none of its
 153 pins over the limit were there. The clock stage now gives the point
 one BUFx24 for every 12 branch heads (``CLOCK_POINT_LOAD``), side by side
-on the trunk's last net; see run r12.
+on the trunk's last net; see run r12. The sign-off run on r11's final
+database (below) later found no clock pin over 41.0 ps at TT on the
+extracted design, so this estimate overstates the clock nets' slew and r11
+did not need the change; it stays for the shorter insertion delay that
+r12 shows.
 
 Run r12: the distribution point split, through global routing
 --------------------------------------------------------------
@@ -141,3 +145,170 @@ thread. Its first three iterations, against run r10's (eight threads)::
 
 After iteration 0 the M6 column holds 208 spacing and no ``Rect Only``
 markers (r10: 2,372 and 970); after iteration 1, 6 spacing markers on M6.
+The router then ended clean::
+
+    [INFO DRT-0199]   Number of violations = 197.     (iteration 3, 12 min)
+    [INFO DRT-0199]   Number of violations = 5.       (iteration 4, 2 min)
+    [INFO DRT-0199]   Number of violations = 0.       (iteration 5)
+
+The stage took 2 h 24 min 46 s (2 h 16 min 31 s in the router) at 1,262%
+CPU and a peak of 38.6 GB. r7's router, at eight threads on the machine of
+its session, ended clean in its 18th iteration.
+
+ECO and final stages
+--------------------
+
+``make redo-final NUM_CORES=8`` from ``5_route.odb``: the ECO stage
+(``flow/eco.tcl``, repair off by default) took 4 min 16 s, the final
+report 17 min 35 s. The stage's extraction (OpenRCX with the platform's
+rules, read for both corners in one session) gave, in ``reports/eco.txt``::
+
+    before slow: worst setup slack 9.0 ps, worst hold slack -16.4 ps
+    before fast: worst setup slack 204.5 ps, worst hold slack -15.8 ps
+    before: 0 slew and 0 capacitance limit violations
+    before: 93 clock pins on 6 nets over 50.0 ps of slew at the slow corner
+    95 misses; the repair is off (ECO_REPAIR=1 runs it), so the routing stands unchanged
+
+Setup is met with 9.0 ps at SS, so no cell was swapped to SLVT. Hold
+misses, and the routed database went on unchanged.
+
+Hold on the extracted design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe (not committed) timed ``6_final.odb`` with ``6_final.spef``, one
+corner a session, under the flow's constraints (``scan_en`` free)::
+
+    SS: scan_in[15] -> u_demap/skid_result[31]$_DFF_P_/SI                                   -17.97 ps   (the only miss)
+    FF: scan_in[15] -> u_demap/skid_result[31]$_DFF_P_/SI                                   -20.68 ps
+        u_demap/node[166]$_DFF_P_ -> u_demap/g_unit[8].u_distance_unit/distance[8]$_DFF_P_/SI   -15.81 ps
+        u_cmd_ctrl/g_entry[19].entry_fec$_DFF_P_ -> u_cmd_ctrl/g_entry[1].entry_base[10]$_DFF_P_/SI  -11.55 ps
+
+The same three endpoints on ``5_1_grt.odb`` at FF, with parasitics
+estimated from global routing, had +34.3, +19.3 and +12.5 ps, so the
+repair at that stage left them alone. The causes differ:
+
+* ``scan_in[15]``: the net from ``scan_in_buffer_15`` (at the south edge)
+  to the first flop of chain 15 in the demapper was estimated at 26.4 fF
+  with 62.0 ps of wire delay and a slew of 207 ps at the SI pin; extracted,
+  the wire takes 17.7 ps. The clock side barely moved (capture 37.2 ps after
+  the input's reference clock at global routing, 39.6 ps extracted). The
+  estimate's resistance for this long net is the error.
+* ``node[166]`` to ``distance[8]`` (a scan link between leaves on
+  different branches): the launch clock came 17.3 ps earlier and the
+  capture clock 7.6 ps later when extracted, and clock-to-output fell from
+  56.6 to 47.9 ps. Branch-to-branch skew is the error.
+* ``entry_fec`` to ``entry_base[10]``: also a link between leaves on
+  branches 6 and 5; not looked at further.
+
+The repair that would mend them needs the ECO's router (``ECO_REPAIR=1``),
+which has not run since the attempt on r5 and takes as much memory as the
+first route, so it could not run beside the sign-off run.
+
+Sign-off run
+------------
+
+``signoff run signoff/t2_demap.toml --record`` (signoff 1.6d) on r11's
+final database, GDS and the synthesized netlist, started at 23:14 beside
+``make handoff``, the project's checks and a CI run, took 72 min 34 s::
+
+    SIGNOFF FAIL t2_demap (not signed off): 25 passed; failed: drc, clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* ``drc`` and ``clocks`` failed only on their pending rows of run r7, which
+  had nothing left to hold::
+
+      FAIL  clocks       16 of 17 items passed
+            fail pending/*: nothing fails under the pending row t2_demap:clocks: remove the row
+      FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row t2_demap:drc: remove the row
+
+  Both rows are removed. The deck found no violation in its 173 sampled
+  windows (``drc_violations`` 0; 54,868 markers in the 15 rules that stock
+  blocks break too are not judged), so the three-times-width M7 and the
+  minimum-width M6 of the trunk rule are clean where r7's double width
+  broke ``M6.W.3`` and ``M7.W.3``. The worst clock slew at TT was 41.0 ps
+  (r7: 87.6 ps at 153 pins), ``clk`` skew 57.6 ps and mean insertion
+  296.0 ps at SS.
+* ``slack`` is open under its pending row: setup is met in every mode and
+  corner (+9.0 ps at SS, +153.9 ps at TT, +207.7 ps at FF in func), and
+  hold misses::
+
+      fail hold/func/SS: -0.018897 ns, scan_in[15] to u_demap/skid_result[31]$_DFF_P_/SI; 1 of 30651 endpoints miss
+      fail hold/func/TT: -0.012634 ns, scan_in[15] to u_demap/skid_result[31]$_DFF_P_/SI; 2 of 30651 endpoints miss
+      fail hold/func/FF: -0.015813 ns, u_demap/node[166]$_DFF_P_/QN to u_demap/g_unit[8].u_distance_unit/distance[8]$_DFF_P_/SI; 39 of 30651 endpoints miss, by 0.1795 ns in all
+
+  and the same in shift. The flow's extraction found three of these at FF
+  (above); the sign-off extraction finds 39.
+* Passed: routing (6 of 6, no open net, no short), lvs (7 of 7), electrical
+  (13 of 13, slew and capacitance), ir (1.19%, 8.3 mV static), power (105.6
+  mW at the workload's activity, 56.3 mW of it in the SRAM macros' stated
+  figures, 16.8 mW in the clock network), equiv, gatesim, bench (228
+  256-QAM cells per 1,000 cycles), coverage, mutants, crossings, sdc,
+  constrained, exceptions, corners, parasitics, size, structure, design,
+  placement, grid, macros, rtl and lock.
+
+``runs/signoff.csv`` holds this run's figures (``--record``).
+
+Project checks on the final database
+------------------------------------
+
+Each of the project's checks, run one by one on ``6_final.odb`` and
+``6_final.v`` with the settings of ``make project-checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-sim``
+     - ``SCAN PASS``, all 16 chains shift
+   * - ``make xprop``
+     - ``XPROP PASS``
+   * - ``make clock-report`` with the sign-off run's SPEF
+     - passed at both corners: ``clk`` 271.6 to 329.2 ps, skew 57.6 ps at
+       SS; 196.9 to 245.7 ps, skew 48.8 ps at FF; ``aclk`` skew 32.0 and
+       23.1 ps
+   * - ``make check-rules``
+     - ``PRODUCT RULES FAIL``: 3,866 pieces below M6 outside via stacks on
+       all 379 trunk nets, longest 11.352 um (r7: 2,080 on 199 nets,
+       longest 89.8 um); padding (5,846 padded cells) and reserved tracks
+       (no shape on 1,313 M5 and 823 M6 tracks) pass
+   * - ``make check-vt``
+     - passed: 17.7% SLVT of 106,328 cells
+   * - ``make check-floorplan``
+     - passed: 54.4% on the final database, 51.99% at the start
+   * - ``make check-scan-inputs``
+     - ``SCAN INPUTS PASS``
+   * - ``make hold-report``
+     - 4,046 hold buffers, as at global routing (the report has no bar)
+
+``make check-vt`` and ``make check-floorplan`` first failed with
+``ORD-0007`` because a relative database path was given to a session
+that runs in the build folder; with the absolute path, as ``make
+project-checks`` gives it, both passed.
+
+``make handoff`` on the same final database wrote and read back every view
+in 24 min at four threads (``handoff: every view written to
+.../build/handoff and read back``). Its read-back lines::
+
+    readback gds: top cells t2_demap; 176 cells; 47 layers; dbu 0.00025 um
+    readback gds: fakeram7_2048x39 placed 8 times, empty
+    readback gds: fakeram_256x64 placed 2 times, empty
+    GDS READBACK PASS
+    LEF CHECK PASS
+    MODEL CHECK PASS: 0 terms beyond tolerance or missing        (SS, then FF)
+    MODEL CHECK PASS: 0 terms beyond tolerance or missing
+    readback lef: master t2_demap 315.306 x 263.52 um, class BLOCK, 351 pins
+    readback lef: obstructions M1 1, M2 1, M3 1, M4 136, M5 1613, M6 826, M7 3, M8 1
+    readback lef: every signal pin of u_block is connected
+    readback netlist: 106338 instances, 349 ports, 106970 nets, macros 8 fakeram7_2048x39, 2 fakeram_256x64
+    readback netlist_pg: VDD reaches 106338 cell pins
+    readback netlist_pg: VSS reaches 106338 cell pins
+    readback sdc_func: clock clk period 943.0 ps, propagated 1
+    readback sdc_func: clock aclk period 1250.0 ps, propagated 1
+    readback sdc_shift: clock clk period 5000.0 ps, propagated 1
+    readback sdc_shift: scan_en held at '1'
+    readback sdc_shift: 20722 endpoints untimed with scan_en at 1, none with scan_en free
+
+The planted cases of the LEF check and the model comparison failed as they
+must, ahead of the views. ``make picture`` drew the layout
+picture from this database (327 trunk nets, all routed).

@@ -174,8 +174,21 @@ and holds the main figures of the last recorded whole run.
 
    * - r11
      - ``82e07cc``, flow ``42ab144`` (trunk at the minimum width on M6), from r10's placement
+     - GDS and a whole sign-off run (``SIGNOFF FAIL``: slack open, drc and clocks only on stale pending rows)
+     - +7.63 ps after repair at global routing; sign-off: setup +9.0 ps at
+       SS, hold -18.9 ps at SS, -15.8 ps at FF
+     - 0
+     - met
+     - 0 (global route)
+     - router clean in iteration 5 (37,183 markers after iteration 0, 6,174
+       after iteration 1), 2 h 17 min at fourteen threads
+     - 102,459
+     - 53.0%
+
+   * - r12
+     - ``82e07cc``, flow ``e185fd2`` (three distribution buffers), from r10's placement
      - global routing, repaired
-     - +7.63 ps after repair at global routing
+     - +8.18 ps after repair at global routing
      - 0
      - met
      - 0 (global route)
@@ -184,6 +197,6 @@ and holds the main figures of the last recorded whole run.
      - 53.0%
 
 ``t2_demap_layout.png`` is written by ``make picture`` from the final
-database of run ``r7``. Cells are coloured by unit, the macros are labelled
+database of run ``r11``. Cells are coloured by unit, the macros are labelled
 outlines, and the routed wires of the core clock's trunk, branches and taps
 are drawn in red, the wider the more registers a net feeds.

@@ -10,60 +10,57 @@ channel), pairs each point's I with its delayed Q, and computes max-log LLRs in
 tags, through a 512-beat FIFO in two 256x64 SRAMs. The block is one flat
 level in ASAP7 with a 1.06 GHz core clock and an 800 MHz fabric clock.
 
-![t2_demap after routing (run r7): units in colour, the bank wall under the north band, the routed core clock trunk, branches and taps in red](runs/t2_demap_layout.png)
+![t2_demap after routing (run r11): units in colour, the bank wall under the north band, the routed core clock trunk, branches and taps in red](runs/t2_demap_layout.png)
 
 **State.** The block is not signed off. The RTL is frozen at `82e07cc`
 with 21 distance units, the count within 21 to 27 that comes nearest the
 planned size after the 27-unit block synthesized to 116,632 cells. The last
-sign-off run, `signoff run signoff/t2_demap.toml --record` on run `r7`
-(flow of `2d466ab`), ended `SIGNOFF FAIL` with 24 checks passed
-(`runs/signoff.csv`, `signoff/pending`): setup missed by 1.7 ps at SS at one
-endpoint, clock slew reached 87.6 ps at TT against 60 ps at 153 of 14,187
-clock pins, and the deck found `M6.W.3` and `M7.W.3` at the ends of the
-trunk's double-width wires. Routing, LVS, IR drop, power (98.8 mW),
-equivalence and gate-level simulation passed, hold was met at every corner
-(+2.3 ps) and the tree met 350 ps of insertion and 80 ps of skew on the
-extracted design (257 to 328 ps, 71 ps at SS). The flow has since split the
-clock gates at 32 flops within 20 um, given the trunk three times the
-minimum width, repaired setup with 8 ps in hand at global routing and met
-the last setup misses in the ECO stage by SLVT swaps on the routed
-database. Run `r10` runs that flow (`6ecd3e7`) from a clean build with one
-`make final`: at global routing it has no overflow, setup +7.7 ps at SS and
-45.4 ps of `clk` skew, but its detailed route could not clear the M6
-markers of the three-times-width trunk, which no M6 track can space from
-the reserved tracks, and was stopped in iteration 3 (8,022 markers after
-iteration 2, `runs/2026-12-21-r10.rst`). The trunk now keeps the minimum
-width on M6 and three times the width on M7 only, which has not yet run. The trunk and branch nets still
-leave M6 and M7 in places (`make check-rules`); pre-routing them
-(`TRUNK_PREROUTE=1`) has been tried through global routing only.
+sign-off run, `signoff run signoff/t2_demap.toml --record` on run `r11`
+(flow of `42ab144`: the trunk at the minimum width on M6 and three times
+the width on M7, from the placement of run `r10`), ended `SIGNOFF FAIL`
+with 25 checks passed (`runs/signoff.csv`, `runs/2026-12-21-r11.rst`).
+Setup is met in every mode and corner (+9.0 ps at SS), and routing, DRC,
+LVS, slew and capacitance, clock slew (41.0 ps at TT at worst), IR drop
+(1.19%), power (105.6 mW), equivalence and gate-level simulation pass. Hold
+misses by 18.9 ps at SS at one endpoint (`scan_in[15]`) and at 39 scan
+links at FF by up to 15.8 ps; the repair at global routing saw them
+positive, and the ECO repair on the routed database that would mend them
+has not run to the end (`signoff/pending`). The `drc` and `clocks` checks
+failed in that run only on their pending rows of run `r7`, which had
+nothing left to hold and are removed. The tree met 350 ps of insertion and
+80 ps of skew on the extracted design (271.6 to 329.2 ps, 57.6 ps at SS).
+The trunk and branch nets still leave M6 and M7 for pin access (`make
+check-rules`: 3,866 pieces below M6, none longer than 11.4 um). The clock
+stage has since split the distribution point into three buffers (run `r12`,
+through global routing only).
 
 ## Targets
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | +19.0 ps at placement (ideal clocks); +7.74 ps after repair at global routing | `r10`: `make place-timing`, global-route report |
+| core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | +19.0 ps at placement (ideal clocks); +7.63 ps after repair at global routing; +9.0 ps at sign-off | `r10`: `make place-timing`; `r11`: global-route report, sign-off run |
 | fabric clock, setup at SS | 1.25 ns | met, worst +310.6 ps at placement | `r10`: `make place-timing`, ideal clocks |
-| setup and hold, sign-off | met at every corner | `r7`: setup -1.7 ps at SS at one endpoint, hold +2.3 ps; `r10`: not yet signed off | sign-off run on `r7` (`runs/signoff.csv`) |
-| slew, capacitance, clock slew | 320 ps, Liberty limits; 60 ps clock slew at TT | `r7`: slew and capacitance pass; clock slew 87.6 ps at TT at 153 of 14,187 clock pins | sign-off run on `r7` |
+| setup and hold, sign-off | met at every corner | setup met in every mode and corner (+9.0 ps at SS); hold -18.9 ps at SS at 1 endpoint, -12.6 ps at TT at 2, -15.8 ps at FF at 39 of 30,651 | sign-off run on `r11` (`runs/signoff.csv`) |
+| slew, capacitance, clock slew | 320 ps, Liberty limits; 60 ps clock slew at TT | slew and capacitance pass; clock slew at most 41.0 ps at TT (`r7`: 87.6 ps) | sign-off run on `r11` |
 | uncertainty, port budgets, derates | 28/38 ps setup, 8 ps hold; 425/470/500 ps; 5% and 10% on SRAMs | in the SDC; `signoff --early` sdc, constrained and exceptions pass | CI on `7eab3e5` |
-| modes | func and 200 MHz shift | both in one SDC, both timed by the sign-off run on `r7`; in func the scan inputs are bounded by one shift period, with a proof (`make check-scan-inputs`) | sign-off run on `r7` |
+| modes | func and 200 MHz shift | both in one SDC, both timed by the sign-off run on `r11`; in func the scan inputs are bounded by one shift period, with a proof (`make check-scan-inputs`) | sign-off run on `r11` |
 | scan | full scan | 16 chains, 14 on clk (889 to 890 flops), 2 on aclk (868); ordered by clock leaf after the tree, 2,514 links between leaves | `r10`: `make check-floorplan`, clock stage log |
-| scan shift | every chain shifts | 16 chains pass on the global-routed database of `r10`; a cut chain fails (shown on `032bafd`) | `make scan-sim` on `r10`'s `5_1_grt.odb` |
-| no unknown control output after reset | four-state simulation | pass on the synthesized netlist of `r10`; fails without the power-up `rst_n` (shown on the synthesized netlist of `r5`) | `make xprop` |
+| scan shift | every chain shifts | 16 chains pass on the final database of `r11`; a cut chain fails (shown on `032bafd`) | `make scan-sim` on `r11`'s `6_final.odb` |
+| no unknown control output after reset | four-state simulation | pass on the final netlist of `r11`; fails without the power-up `rst_n` (shown on the synthesized netlist of `r5`) | `make xprop` |
 | clock gating | gated groups as planned | 185 clock gates in the RTL, 1,566 after they are split to at most 32 flops within 20 um (40 within 40 um in the bank channels) | `make units`, `r10` clock stage |
-| skew, insertion delay | 80 ps, 350 ps | `r7`, extracted: clk 257.1 to 327.8 ps with 70.7 ps of skew at SS, 186.7 to 246.1 ps with 59.4 ps at FF; `r10` at global routing: 266.7 to 312.1 ps, 45.4 ps at SS, 189.1 to 221.7 ps, 32.5 ps at FF | `make clock-report` on `r7`'s final database with sign-off's SPEF, on `r10`'s `5_1_grt.odb` |
-| SLVT share | at most 32% | 16.7% at placement | `r10`: `make check-vt` |
+| skew, insertion delay | 80 ps, 350 ps | extracted: clk 271.6 to 329.2 ps with 57.6 ps of skew at SS, 196.9 to 245.7 ps with 48.8 ps at FF (`r7`: 70.7 ps at SS) | `make clock-report` on `r11`'s final database with sign-off's SPEF |
+| SLVT share | at most 32% | 16.7% at placement, 17.7% of 106,328 cells on the final database | `make check-vt` on `r10`'s placement and `r11`'s final database |
 | outline | 1.2:1 at 52% | core 311.0 x 259.2 um (1.20:1), die 83,089 um2; starting utilization 51.99%, 53.0% after detailed placement | `r10`: `make check-floorplan` |
 | die area | at most 86,500 um2 | 83,089 um2 | `r10` floorplan |
 | pin sides, macro orientation | AXI north, command west, LLR east | pass | `r10`: `make check-floorplan` |
-| IR drop | 2% per rail | sign-off's ir check passes | sign-off run on `r7` |
-| power | at the workload's activity | 98.8 mW | sign-off run on `r7` |
-| throughput | 222 256-QAM cells per 1,000 cycles | 228 | bench run `test=workload` at 21 units (sign-off run on `r7`) |
+| IR drop | 2% per rail | 1.19% (8.3 mV), static | sign-off run on `r11` |
+| power | at the workload's activity | 105.6 mW, 56.3 mW of it in the SRAM macros | sign-off run on `r11` |
+| throughput | 222 256-QAM cells per 1,000 cycles | 228 | bench run `test=workload` at 21 units (sign-off run on `r11`) |
 | 64-QAM rate | one smaller cell every cycle (requirements) | a 64-QAM point takes two cycles at 21 units (25 candidates); QPSK and 16-QAM one | interface document, Throughput |
 | size | about 50,000 placed cells, replaced by the measured 21-unit counts | 102,459 synthesized, 99,736 placed, 106,050 without fillers and taps after repair at global routing | `make units`, `make place-timing` and `make hold-report` on `r10`; see the plan |
-| hold buffers | fixed at their causes | 3,758 at global routing (2,894 in `r7`, where the clock leaves were half as many; 17,534 in `r5`) | `r10`: `make hold-report` |
-| product rules on the routed database | no trunk wire below M6, padding, free reserved tracks | `r7`: 2,080 pieces below M6 outside via stacks on all 199 trunk nets, longest 89.8 um on M5 (r5: 8,959 on 1,702 nets); padding and reserved tracks pass | `r7`: `make check-rules` on its final database |
-| DRC, LVS, routing | clean | `r7`: routing and LVS pass; DRC fails `M6.W.3` (86) and `M7.W.3` (24) at the trunk's wire ends | sign-off run on `r7` |
+| hold buffers | fixed at their causes | 4,046 on the final database of `r11` (3,758 in `r10` at global routing, 2,894 in `r7`, 17,534 in `r5`) | `make hold-report` on `r11`'s `6_final.odb` |
+| product rules on the routed database | no trunk wire below M6, padding, free reserved tracks | 3,866 pieces below M6 outside via stacks on all 379 trunk nets, longest 11.4 um (`r7`: 2,080, longest 89.8 um on M5); padding and reserved tracks pass | `make check-rules` on `r11`'s final database |
+| DRC, LVS, routing | clean | routing (router clean in iteration 5), LVS and DRC pass (`r7`: `M6.W.3` and `M7.W.3` at the double-width trunk's ends) | sign-off run on `r11` |
 
 ## Open question for the customer
 
@@ -101,7 +98,7 @@ this repository.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff` beside the flow through global placement (without the timing- and routability-driven modes), `signoff --early` on the placed database, the floorplan, SLVT and starting-utilization checks, and the cases of the scan-input proof, the trunk rule, the hold report, the LEF check and the timing-model comparison; 19 minutes in a fresh clone of `2fa5f53` (before the hand-off cases) |
+| `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff` beside the flow through global placement (without the timing- and routability-driven modes), `signoff --early` on the placed database, the floorplan, SLVT and starting-utilization checks, and the cases of the scan-input proof, the trunk rule, the hold report, the LEF check and the timing-model comparison; 33 minutes at `NUM_CORES=4` in a fresh clone of `e185fd2`, beside the sign-off run and the hand-off views (19 minutes alone in a fresh clone of `2fa5f53`, before the hand-off cases) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/`; `make final` includes the ECO stage and the GDS |
 | `make redo-final` | the ECO stage, final report and GDS again, from the routed database; the ECO stage only reports the misses unless `ECO_REPAIR=1` is given (its repair has not yet run to the end) |
 | `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml` and every check of the project's own on the same final database (`make project-checks`); fails when any fails |
