@@ -170,6 +170,21 @@ if {$misses == 0 || !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "
 set block [ord::get_db_block]
 set before [eco_net_signatures $block]
 
+# The flow gives FILL_CELLS to the route stage only, so the fillers' masters
+# are taken from the database before they are removed (the first run of
+# this repair on r11 stopped at filler_placement for want of the variable,
+# after its router had ended clean).
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $fill_masters} {
+    lappend fill_masters [$master getName]
+  }
+}
+if {[llength $fill_masters] == 0} {
+  utl::error FLW 761 "The routed database holds no filler to take the masters from."
+}
+eco_say "filler masters: [join [lsort $fill_masters] {, }]"
 remove_fillers
 # Each cell's master before the repair, so that unchanged cells can be held
 set masters [dict create]
@@ -224,12 +239,35 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route {*}$route_args
+# DRT-1231 (a pin without an access point) stopped the router of the first
+# ECO, on a net that the ECO had not touched. The wires of the net on the
+# named pin are destroyed too and the router runs again, at most three
+# times; any other error stops the stage.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm $pin_name]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "DRT-1231 on $pin_name, whose net was not found: $message"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  eco_say "router attempt $attempt stopped on DRT-1231 at $pin_name: the wire of [$net getName] destroyed, routing again"
+}
 if {![design_is_routed]} {
   utl::error FLW 760 "The ECO left unrouted nets."
 }
 
-filler_placement $::env(FILL_CELLS)
+filler_placement $fill_masters
 check_placement
 global_connect
 
