@@ -312,3 +312,50 @@ in 24 min at four threads (``handoff: every view written to
 The planted cases of the LEF check and the model comparison failed as they
 must, ahead of the views. ``make picture`` drew the layout
 picture from this database (327 trunk nets, all routed).
+
+ECO repair on the routed database (variant r11e)
+------------------------------------------------
+
+``ECO_REPAIR=1 make redo-final FLOW_VARIANT=r11e NUM_CORES=14`` on a copy
+of r11's ``5_route.odb``, with ``flow/eco.tcl`` of ``d31cb28`` (the
+fill-masters fix below not yet in it), alone on the machine after the
+sign-off run. Before the repair, the same figures as r11's final stage
+(``eco.txt``)::
+
+    before slow: worst setup slack 9.0 ps, worst hold slack -16.4 ps
+    before fast: worst setup slack 204.5 ps, worst hold slack -15.8 ps
+    before: 93 clock pins on 6 nets over 50.0 ps of slew at the slow corner
+
+* Six clock leaves were split by its 50 ps bound at SS (2 to 32 pins each,
+  in bank 3's merge slots, ``u_cell_perm``, one demapper comparator leaf
+  and ``u_llr_fifo``). That bound is the stage's proxy for 60 ps at TT,
+  taken from run r5; r11's sign-off run found no clock pin over 41.0 ps at
+  TT, so on this design the splits were not needed.
+* ``repair_design`` inserted 6 buffers on 7 slew violations, setup had no
+  violation, and the hold repair found 39 endpoints and inserted 36 hold
+  buffers (worst -16.385 ps to +0.151 ps). All warned ``EST-0027`` (no
+  estimated parasitics for the changed nets).
+* Detailed placement held all 106,328 unchanged cells in place and moved
+  the 47 new ones (17.3 um at most); 47 nets lost their wires.
+* The router worked over the whole die each full iteration and ended
+  clean::
+
+      [INFO DRT-0199]   Number of violations = 271.    (iteration 0, 31 min, peak 41.1 GB)
+      [INFO DRT-0199]   Number of violations = 33.     (iteration 1, 33 min)
+      [INFO DRT-0199]   Number of violations = 25.
+      [INFO DRT-0199]   Number of violations = 0.
+
+  1 h 05 min in all at fourteen threads (the first attempt on r5: 6,968 and
+  4,189 markers after an hour an iteration, then ``DRT-1231``). Holding
+  the unchanged cells in place is the difference seen; whether it is the
+  cause of r5's stuck M1 and M2 markers was not shown.
+* The stage then stopped at ``filler_placement``::
+
+      Error: density_fill.tcl, 18 can't read "::env(FILL_CELLS)": no such variable
+
+  The flow gives ``FILL_CELLS`` to the route stage only, so no database
+  was written and the repaired routing was lost, after 1 h 16 min. The
+  stage now takes the fillers' masters from the database before removing
+  them; on r11's ``5_route.odb`` that list (the FILLER and DECAP cells of
+  both flavours) placed 210,143 fillers again in a test session. The stage
+  was started again with the fix at 02:03, from the same copy.
