@@ -317,8 +317,8 @@ ECO repair on the routed database (variant r11e)
 ------------------------------------------------
 
 ``ECO_REPAIR=1 make redo-final FLOW_VARIANT=r11e NUM_CORES=14`` on a copy
-of r11's ``5_route.odb``, with ``flow/eco.tcl`` of ``d31cb28`` (the
-fill-masters fix below not yet in it), alone on the machine after the
+of r11's ``5_route.odb``, with ``flow/eco.tcl`` as in ``1ec3555`` but
+without its fill-masters fix (below), alone on the machine after the
 sign-off run. Before the repair, the same figures as r11's final stage
 (``eco.txt``)::
 
