@@ -24,9 +24,10 @@ LVS, slew and capacitance, clock slew (41.0 ps at TT at worst), IR drop
 (1.19%), power (105.6 mW), equivalence and gate-level simulation pass. Hold
 misses by 18.9 ps at SS at one endpoint (`scan_in[15]`) and at 39 scan
 links at FF by up to 15.8 ps; the repair at global routing saw them
-positive. The ECO repair on the routed database inserted 36 hold buffers
-and routed clean, but has not yet been through a sign-off run
-(`signoff/pending`). The `drc` and `clocks` checks
+positive. The ECO repair on r11's routed database inserted 36 hold
+buffers and routed clean, but its first run stopped at filler placement
+before writing the database; no repaired database has been through a
+sign-off run (`signoff/pending`). The `drc` and `clocks` checks
 failed in that run only on their pending rows of run `r7`, which had
 nothing left to hold and are removed. The tree met 350 ps of insertion and
 80 ps of skew on the extracted design (271.6 to 329.2 ps, 57.6 ps at SS).
@@ -101,7 +102,7 @@ this repository.
 | --- | --- |
 | `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff` beside the flow through global placement (without the timing- and routability-driven modes), `signoff --early` on the placed database, the floorplan, SLVT and starting-utilization checks, and the cases of the scan-input proof, the trunk rule, the hold report, the LEF check and the timing-model comparison; 33 minutes at `NUM_CORES=4` in a fresh clone of `e185fd2`, beside the sign-off run and the hand-off views (19 minutes alone in a fresh clone of `2fa5f53`, before the hand-off cases) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/`; `make final` includes the ECO stage and the GDS |
-| `make redo-final` | the ECO stage, final report and GDS again, from the routed database; the ECO stage only reports the misses unless `ECO_REPAIR=1` is given (its repair on r11 routed clean but has not yet been through a sign-off run) |
+| `make redo-final` | the ECO stage, final report and GDS again, from the routed database; the ECO stage only reports the misses unless `ECO_REPAIR=1` is given (its repair on r11 routed clean, and its first run stopped at filler placement; see the run r11 record) |
 | `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml` and every check of the project's own on the same final database (`make project-checks`); fails when any fails |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check on the placed database and the starting utilization on the floorplan database, and the same with a turned bank and a larger outline, which must fail |
 | `make check-vt`, `make picture` | the SLVT share, and the layout picture with the units in colour and the clock trunk |
