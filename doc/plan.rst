@@ -877,7 +877,7 @@ and passes the routed database on unchanged, the path that r5's final
 stage took; the misses are not yet repaired. Since then the stage holds
 the unchanged cells in place around detailed placement, takes the fillers'
 masters from the database (the flow gives ``FILL_CELLS`` to the route
-stage only), and routes again once with the net of a pin named by
+stage only), and routes again, up to three times, with the net of a pin named by
 ``DRT-1231`` unrouted. On r11's routed database the repair inserted 36
 hold buffers and its router ended clean in 1 h 05 min; that run stopped at
 filler placement, before the fix of the masters (run r11 record).
