@@ -359,3 +359,24 @@ sign-off run. Before the repair, the same figures as r11's final stage
   them; on r11's ``5_route.odb`` that list (the FILLER and DECAP cells of
   both flavours) placed 210,143 fillers again in a test session. The stage
   was started again with the fix at 02:03, from the same copy.
+
+The rerun, with the fill-masters fix (``1ec3555``), repeated the repair and
+the route (violations 271, 33, 25, 0) and wrote ``6_1_fill.odb``. Its extraction
+after the repair, in ``eco.txt``::
+
+    filler masters: DECAPx10_ASAP7_75t_L, DECAPx10_ASAP7_75t_SL, DECAPx1_ASAP7_75t_L, DECAPx1_ASAP7_75t_SL, DECAPx2_ASAP7_75t_L, DECAPx2_ASAP7_75t_SL, DECAPx4_ASAP7_75t_L, DECAPx4_ASAP7_75t_SL, DECAPx6_ASAP7_75t_L, DECAPx6_ASAP7_75t_SL, FILLER_ASAP7_75t_L, FILLER_ASAP7_75t_SL, FILLERxp5_ASAP7_75t_L, FILLERxp5_ASAP7_75t_SL
+    after slow: worst setup slack -0.6 ps, worst hold slack 7.8 ps
+    after fast: worst setup slack 204.5 ps, worst hold slack -2.5 ps
+    after: 0 slew and 0 capacitance limit violations
+    after: 12 clock pins on 1 nets over 50.0 ps of slew at the slow corner
+    after the ECO: 14 corner or limit misses remain
+
+These are the flow's figures (OpenRCX with the platform's rules, both
+corners in one session), not sign-off's, which found 39 hold misses at FF
+where the flow found three before the repair. The repaired database has
+not been through the final report, the GDS or a sign-off run.
+One round of the repair therefore did not close timing on the flow's own
+figures: setup fell from +9.0 to -0.6 ps at SS and hold at FF rose from
+-15.8 only to -2.5 ps. Which paths these are, and whether the six split
+clock leaves moved them, was not looked at before the session's machine
+time ran out; the final stage was left running on the database.
