@@ -854,14 +854,25 @@ wires, and global routing (incremental) and detailed routing route those
 nets again before the fillers go back. The stage then extracts and reports
 again. ``make redo-final`` reruns it with the final report and the GDS.
 
-Before the repair, the stage splits clock leaf nets whose far pins see too
-slow an edge. Sign-off holds clock-pin slew to 60 ps at TT, which the flow
-cannot time, so the stage takes 50 ps at the slow corner as its bound: in
-run r5 every clock pin over 60 ps at TT was over 61 ps at SS in sign-off's
-figures. On each leaf net with pins over the bound, those pins move onto one
-more ``BUFx24_ASAP7_75t_SL``, the tree's own master, placed at their centre
-(``insert_buffer -load_pins``). Their new latency is timed and repaired with
-the rest.
+Before the repair, the stage splits clock leaf nets whose pins see too
+slow an edge. Sign-off holds the slew at register clock pins to 60 ps at
+TT, a corner that the flow does not load. The stage therefore times those
+pins at TT itself, in an OpenROAD session of its own with the typical
+Liberty views, the routed SDC and the extracted SPEF, and a pin counts when
+it is over 55 ps (5 ps of the limit held back). On r11's final database
+this session and the same timing with sign-off's TT SPEF both gave 41.0 ps
+at worst, the figure of r11's sign-off run. On each leaf net with pins over
+the bound, those pins move onto one more ``BUFx24_ASAP7_75t_SL``, the
+tree's own master, placed at their centre (``insert_buffer -load_pins``).
+Their new latency is timed and repaired with the rest. The stage's first
+version took 50 ps at the slow corner as its bound instead (in run r5
+every clock pin over 60 ps at TT had been over 61 ps at SS). On r11 that
+split six leaves whose pins were at most 41.0 ps at TT, and every miss left
+after that repair (r11e, run r11 record) had a flop on a split leaf at one
+end: setup -0.6 ps at SS from a launch flop 30 ps later behind its split
+buffer, and hold to -2.5 ps at FF at seven scan inputs on the three split
+leaves of bank 3 (``report_checks`` with the stage's SPEF on r11e's final
+database).
 
 The extraction runs on a copy of the database in an OpenROAD session of its
 own, because OpenRCX reorders the wires of the database that it extracts.
@@ -871,13 +882,11 @@ before it ended (the run record "ECO attempt on r5"): the detailed router
 took an hour an iteration over the whole die at 42 GB, kept 2,420 M1 and
 1,656 M2 spacing markers from one iteration to the next, and stopped in its
 third iteration with ``DRT-1231``, a pin without an access point, on the SI
-pin of a demapper flop. The repair therefore runs only with ``ECO_REPAIR=1``
-(``make redo-final ECO_REPAIR=1``). By default the stage reports the misses
-and passes the routed database on unchanged, the path that r5's final
-stage took; the misses are not yet repaired. Since then the stage holds
-the unchanged cells in place around detailed placement, takes the fillers'
-masters from the database (the flow gives ``FILL_CELLS`` to the route
-stage only), and routes again, up to three times, with the net of a pin named by
+pin of a demapper flop. Since then the stage holds the unchanged cells in
+place around detailed placement, takes the fillers' masters from the
+database (the flow gives ``FILL_CELLS`` to the route stage only), and
+routes again, up to three times, with the net of a pin named by
 ``DRT-1231`` unrouted. On r11's routed database the repair inserted 36
-hold buffers and its router ended clean in 1 h 05 min; that run stopped at
-filler placement, before the fix of the masters (run r11 record).
+hold buffers and its router ended clean in 1 h 05 min (run r11 record).
+The repair is now the flow's default; ``ECO_REPAIR=0`` reports the misses
+and passes the routed database on unchanged.

@@ -137,13 +137,14 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 # first iteration can be read by type and place.
 export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 
-# ECO on the routed database: extraction, timing at both corners, and repair
-# of any miss before the final report (flow/eco.tcl). The repair runs only
-# with ECO_REPAIR=1: its first run stopped in detailed routing (DRT-1231),
-# so by default the stage reports the misses and passes the routed database
-# on unchanged, as in the final stage of run r5.
+# ECO on the routed database: extraction, timing at both corners and clock
+# slew at the typical corner, and repair of any miss before the final report
+# (flow/eco.tcl). Its repair stopped in detailed routing (DRT-1231) in its
+# first run; the stage now destroys the wires of a net without pin access
+# and routes again. ECO_REPAIR=0 reports the misses and passes the routed
+# database on unchanged.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
-export ECO_REPAIR ?= 0
+export ECO_REPAIR ?= 1
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/setup.tcl

@@ -26,7 +26,8 @@ proc eco_say {text} {
 # OpenRCX reorders the wires of the database that it extracts. In run r5 a
 # database written after it held shorts and bare via landings that the
 # router had not left, so the extraction runs on a copy in a session of
-# its own.
+# its own. A second session on the same copy times the register clock pins
+# at the typical corner (below).
 proc eco_extract {tag} {
   set base $::env(RESULTS_DIR)/6_eco_$tag
   write_db $base.odb
@@ -37,9 +38,48 @@ proc eco_extract {tag} {
   puts $script "write_spef $base.spef"
   close $script
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $base.tcl >& $::env(LOG_DIR)/6_eco_$tag.log
+  eco_typical_clock_slew $base $tag
   file delete $base.odb
   foreach corner {slow fast} {
     read_spef -corner $corner $base.spef
+  }
+}
+
+# Sign-off holds the slew at register clock pins to 60 ps at the typical
+# corner, which the flow's two corners do not hold. Its first version
+# judged the slow corner at 50 ps instead; on run r11 that split six clock
+# leaves whose slew at the typical corner was at most 41.0 ps (the figure
+# that sign-off measured too), and the later clock edge on the split leaves
+# made every setup and hold miss left after that repair. The pins are now
+# timed at the typical corner, with the typical Liberty views, the routed
+# SDC and the extracted SPEF, in a session of its own, and a pin counts
+# when it is over 55 ps: 5 ps of the limit is held back. On run r11's final
+# database the flow's SPEF and sign-off's gave the same worst pin, 41.0 ps.
+set ::eco_clock_slew_limit 55.0
+proc eco_typical_clock_slew {base tag} {
+  set ::eco_clock_slew_file $base.clock_slew
+  file delete $::eco_clock_slew_file
+  set script [open $base.typical.tcl w]
+  foreach file [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    puts $script [list read_liberty $file]
+  }
+  puts $script [list read_db $base.odb]
+  puts $script "set ::clock_tree_built 1"
+  puts $script [list read_sdc $::env(RESULTS_DIR)/5_route.sdc]
+  puts $script "set_propagated_clock \[all_clocks\]"
+  puts $script [list read_spef $base.spef]
+  puts $script "set out \[open [list $::eco_clock_slew_file.tmp] w\]"
+  puts $script {foreach pin [all_registers -clock_pins] {
+  puts $out [format "%s %s %.2f" [get_full_name $pin] \
+    [get_full_name [get_nets -of_objects $pin]] [get_property $pin slew_max]]
+}
+close $out}
+  puts $script [list file rename $::eco_clock_slew_file.tmp $::eco_clock_slew_file]
+  close $script
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $base.typical.tcl \
+    >& $::env(LOG_DIR)/6_eco_${tag}_typical.log
+  if {![file exists $::eco_clock_slew_file]} {
+    utl::error FLW 762 "The clock slew at the typical corner was not written: see 6_eco_${tag}_typical.log."
   }
 }
 
@@ -63,26 +103,45 @@ proc eco_misses {tag} {
   dict for {net pins} $hot {
     incr clock_pins [llength $pins]
   }
-  eco_say "$tag: $clock_pins clock pins on [dict size $hot] nets over $::eco_clock_slew_limit ps of slew at the slow corner"
+  eco_say [format "%s: worst register clock pin slew %.1f ps at the typical corner; %d pins on %d nets over %.0f ps" \
+    $tag $::eco_worst_clock_slew $clock_pins [dict size $hot] $::eco_clock_slew_limit]
   return [expr {$misses + $slew + $cap + $clock_pins}]
 }
 
-# Register clock pins whose slow-corner slew exceeds the limit, grouped by
-# the net that clocks them. Sign-off holds clock slew to 60 ps at TT; the
-# flow has no TT view, and in run r5 every clock pin over 60 ps at TT was
-# over 61 ps at SS in sign-off's own figures, so 50 ps at the slow corner
-# is the margin taken here.
-set ::eco_clock_slew_limit 50.0
+# Register clock pins over the limit at the typical corner, from the file
+# of the last extraction, grouped by the net that clocks them. Every line
+# must name a register clock pin of this session.
 proc eco_hot_clock_pins {} {
-  set hot [dict create]
+  set by_name [dict create]
   foreach pin [all_registers -clock_pins] {
-    set vertex [lindex [$pin vertices] 0]
-    set slew [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
+    dict set by_name [get_full_name $pin] $pin
+  }
+  set hot [dict create]
+  set ::eco_worst_clock_slew 0.0
+  set file [open $::eco_clock_slew_file]
+  set lines 0
+  while {[gets $file line] >= 0} {
+    incr lines
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+      close $file
+      utl::error FLW 763 "Unparsed line in $::eco_clock_slew_file: $line"
+    }
+    lassign $line name net_name slew
+    if {![dict exists $by_name $name]} {
+      close $file
+      utl::error FLW 764 "$::eco_clock_slew_file names $name, which is no register clock pin here."
+    }
+    set ::eco_worst_clock_slew [expr {max($::eco_worst_clock_slew, $slew)}]
     if {$slew > $::eco_clock_slew_limit} {
+      set pin [dict get $by_name $name]
       set net [get_nets -of_objects $pin]
       set ::eco_net_object([get_full_name $net]) $net
       dict lappend hot [get_full_name $net] [list $pin $slew]
     }
+  }
+  close $file
+  if {$lines != [dict size $by_name]} {
+    utl::error FLW 765 "$::eco_clock_slew_file holds $lines pins, against [dict size $by_name] register clock pins here."
   }
   return $hot
 }
