@@ -33,7 +33,7 @@ port       period    notes
 =========  ========  =======================================================
 
 Insertion delay from the pin to the register and SRAM clock pins, and skew
-among them, on run r11's final database with the sign-off run's extraction
+among them, on run r13's final database with the sign-off run's extraction
 (``make clock-report`` with ``CLOCK_SPEF_DIR`` set to its parasitics, one
 corner a session, propagated clocks):
 
@@ -42,8 +42,8 @@ clock      corner  insertion min / mean / max       skew
 =========  ======  ===============================  ========
 ``clk``    SS      271.6 / 296.0 / 329.2 ps         57.6 ps
 ``clk``    FF      196.9 / 216.4 / 245.7 ps         48.8 ps
-``aclk``   SS      135.6 / 154.4 / 167.6 ps         32.0 ps
-``aclk``   FF      93.3 / 104.5 / 116.5 ps          23.1 ps
+``aclk``   SS      135.5 / 154.3 / 167.5 ps         32.0 ps
+``aclk``   FF      93.5 / 104.7 / 116.6 ps          23.1 ps
 =========  ======  ===============================  ========
 
 ``clk`` has 12,461 sinks, ten of them SRAM clock pins, and ``aclk`` 1,736.
@@ -147,7 +147,7 @@ The IR-drop budget of 2% per rail is the block's own share. The static
 analysis adds 3.0 mW for each 2048x39 macro and 1.0 mW for each 256x64
 macro, because their views carry no power data.
 
-On run r11's final database the sign-off run gave 105.6 mW at the
+On run r13's final database the sign-off run gave 105.6 mW at the
 workload's activity (the top-level bench's workload run, 100.8 us of
 activity without cell delays, so without glitch power): 56.3 mW in the ten
 SRAM macros, from their Liberty views and the figures above,
@@ -164,7 +164,8 @@ the GDS and SPEF beside it by ``make handoff``, which puts them in
 ``HANDOFF_DIR`` another folder. The target reads each view back and fails
 when a view is missing or does not read back. On run r7's database it took
 13 minutes on four threads and needed 3 GB; on run r11's, 24 minutes on four
-threads beside a sign-off run.
+threads beside a sign-off run, and on run r13's, the release, 22 minutes
+on four threads beside a sign-off run.
 
 ======================  ====================================================  =================================================
 file                    contents                                              read back
@@ -253,6 +254,15 @@ earliest path to that output (up to 228 ps at SS on ``m_axi_rready`` in run
 r7). And ``report_lib_cell`` crashes on the clock tree path arcs, which have
 no related pin, in OpenSTA 3.1 and in OpenROAD alike, so the target lists
 the arcs with a loop of its own.
+
+Hold inside the block has little room. The release's sign-off run (run r13)
+met hold by +0.34 ps at FF, on a scan link from
+``u_demap/g_unit[19].u_distance_unit/member[12]`` to the SI pin of
+``u_demap/g_unit[20].u_distance_unit/member[13]``, and by +5.1 ps at TT and
++5.3 ps at SS. A model keeps no internal path, so these margins are seen
+only when the chip times the block flat with its netlist and SPEF; any
+change at the chip that moves the block's clock edges apart (supply drop,
+coupling from wiring over the block) comes straight off them.
 
 Each model is checked against the block. In the same session as the model,
 the block's port timing is measured on the same netlist, SPEF and

@@ -101,11 +101,13 @@ export CLOCK_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
 export CLOCK_TAP_LIMIT = 8
 export CLOCK_BRANCH_TAPS = 6
 export CLOCK_SEGMENT = 140.0
-# Branch heads on one distribution buffer: run r11's single buffer drove 36
+# Branch heads on one distribution buffer. Run r11's single buffer drove 36
 # heads (87 fF at SS) with 69 ps of slew at TT on global-routing parasitics,
-# though its sign-off run, extracted, found no clock pin over 41.0 ps at TT.
-# Three buffers took 15 ps off the insertion delay at global routing (r12).
-export CLOCK_POINT_LOAD = 12
+# but sign-off on the extracted design of r11 and r13 found no register
+# clock pin over 41.0 ps at TT. Three buffers (12 heads each, run r12) took
+# 15 ps off the insertion delay at global routing and were not routed. The
+# default is one buffer for all 36 heads, the tree of the signed-off run r13.
+export CLOCK_POINT_LOAD ?= 36
 export CLOCK_BALANCE_PADDING = 0
 export CTS_ARGS = -clk_nets aclk -sink_clustering_enable -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -buf_list $(CTS_BUF_LIST)

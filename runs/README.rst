@@ -196,7 +196,20 @@ and holds the main figures of the last recorded whole run.
      - 102,459
      - 53.0%
 
+   * - r13
+     - ``82e07cc``, r11's routed database, ECO stage of ``566aa87``
+     - GDS, ``SIGNOFF PASS`` (28 checks), hand-off views; the release
+     - sign-off: setup +9.1 ps at SS, hold +0.34 ps at FF, +5.1 ps at TT,
+       +5.3 ps at SS
+     - 0
+     - met
+     - 0 (global route)
+     - ECO router clean in iteration 3 (184, 28, 23, 0), 1 h 19 min at
+       fourteen threads
+     - 102,459
+     - 53.0%
+
 ``t2_demap_layout.png`` is written by ``make picture`` from the final
-database of run ``r11``. Cells are coloured by unit, the macros are labelled
+database of run ``r13``. Cells are coloured by unit, the macros are labelled
 outlines, and the routed wires of the core clock's trunk, branches and taps
 are drawn in red, the wider the more registers a net feeds.

@@ -10,59 +10,87 @@ channel), pairs each point's I with its delayed Q, and computes max-log LLRs in
 tags, through a 512-beat FIFO in two 256x64 SRAMs. The block is one flat
 level in ASAP7 with a 1.06 GHz core clock and an 800 MHz fabric clock.
 
-![t2_demap after routing (run r11): units in colour, the bank wall under the north band, the routed core clock trunk, branches and taps in red](runs/t2_demap_layout.png)
+![t2_demap after routing and the ECO repair (run r13): units in colour, the bank wall under the north band, the routed core clock trunk, branches and taps in red](runs/t2_demap_layout.png)
 
-**State.** The block is not signed off. The RTL is frozen at `82e07cc`
-with 21 distance units, the count within 21 to 27 that comes nearest the
-planned size after the 27-unit block synthesized to 116,632 cells. The last
-sign-off run, `signoff run signoff/t2_demap.toml --record` on run `r11`
-(flow of `42ab144`: the trunk at the minimum width on M6 and three times
-the width on M7, from the placement of run `r10`), ended `SIGNOFF FAIL`
-with 25 checks passed (`runs/signoff.csv`, `runs/2026-12-21-r11.rst`).
-Setup is met in every mode and corner (+9.0 ps at SS), and routing, DRC,
-LVS, slew and capacitance, clock slew (41.0 ps at TT at worst), IR drop
-(1.19%), power (105.6 mW), equivalence and gate-level simulation pass. Hold
-misses by 18.9 ps at SS at one endpoint (`scan_in[15]`) and at 39 scan
-links at FF by up to 15.8 ps; the repair at global routing saw them
-positive. The ECO repair on r11's routed database inserted 36 hold
-buffers and routed clean, but its first run stopped at filler placement
-before writing the database; no repaired database has been through a
-sign-off run (`signoff/pending`). The `drc` and `clocks` checks
-failed in that run only on their pending rows of run `r7`, which had
-nothing left to hold and are removed. The tree met 350 ps of insertion and
-80 ps of skew on the extracted design (271.6 to 329.2 ps, 57.6 ps at SS).
-The trunk and branch nets still leave M6 and M7 for pin access (`make
-check-rules`: 3,866 pieces below M6, none longer than 11.4 um). The clock
-stage has since split the distribution point into three buffers (run `r12`,
-through global routing only).
+**State.** Run `r13` is signed off: `signoff run signoff/t2_demap.toml
+--record` on its final database ended `SIGNOFF PASS` with 28 checks passed
+(`runs/signoff.csv`, `runs/2026-12-22-r13.rst`). Setup and hold are met in
+every mode and corner, setup by +9.1 ps at SS and hold by +0.34 ps at FF
+(a scan link between two distance units), +5.1 ps at TT and +5.3 ps at SS.
+Routing, DRC, LVS, slew and capacitance, clock slew (41.0 ps at TT at
+worst), clock skew, IR drop (1.19%), power (105.6 mW), equivalence and
+gate-level simulation pass. The RTL is frozen at `82e07cc` with 21
+distance units, the count within 21 to 27 that comes nearest the planned
+size after the 27-unit block synthesized to 116,632 cells. Run `r13` is
+run `r11`'s routed database (flow of `42ab144`, from the placement of run
+`r10`) taken through the ECO stage of `566aa87`, which timed the clock
+pins at TT, split no clock leaf, inserted 36 hold buffers and routed them
+clean. Every check of the project's own passes on the same database except
+`make check-rules`, so `make signoff` as a whole fails: the trunk and branch
+nets still leave M6 and M7 for pin access (3,883 pieces below M6, none
+longer than 16.0 um). The other open item is the size: 106,370 cells on
+the final database against the planned 50,000, which the measured 21-unit
+counts replace (Plan of t2_demap, "Cell count and the number of distance
+units"). Both are listed in `signoff/pending`. The signed-off database was
+built stage by stage (eight threads to global routing, fourteen for
+detailed routing and the ECO stage); one `make signoff` from a clean
+checkout has not been run through to the end.
 
 ## Targets
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | +19.0 ps at placement (ideal clocks); +7.63 ps after repair at global routing; +9.0 ps at sign-off | `r10`: `make place-timing`; `r11`: global-route report, sign-off run |
+| core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | +19.0 ps at placement (ideal clocks); +7.63 ps after repair at global routing; +9.1 ps at sign-off | `r10`: `make place-timing`; `r11`: global-route report; `r13`: sign-off run |
 | fabric clock, setup at SS | 1.25 ns | met, worst +310.6 ps at placement | `r10`: `make place-timing`, ideal clocks |
-| setup and hold, sign-off | met at every corner | setup met in every mode and corner (+9.0 ps at SS); hold -18.9 ps at SS at 1 endpoint, -12.6 ps at TT at 2, -15.8 ps at FF at 39 of 30,651 | sign-off run on `r11` (`runs/signoff.csv`) |
-| slew, capacitance, clock slew | 320 ps, Liberty limits; 60 ps clock slew at TT | slew and capacitance pass; clock slew at most 41.0 ps at TT (`r7`: 87.6 ps) | sign-off run on `r11` |
+| setup and hold, sign-off | met at every corner | met in every mode and corner: setup +9.1 ps at SS; hold +5.3 ps at SS, +5.1 ps at TT, +0.34 ps at FF (`r11` before the ECO repair: hold -18.9 ps at SS, -15.8 ps at FF) | sign-off run on `r13` (`runs/signoff.csv`) |
+| slew, capacitance, clock slew | 320 ps, Liberty limits; 60 ps clock slew at TT | slew and capacitance pass (worst 268.4 ps at FF); clock slew at most 41.0 ps at TT (`r7`: 87.6 ps) | sign-off run on `r13` |
 | uncertainty, port budgets, derates | 28/38 ps setup, 8 ps hold; 425/470/500 ps; 5% and 10% on SRAMs | in the SDC; `signoff --early` sdc, constrained and exceptions pass | CI on `7eab3e5` |
-| modes | func and 200 MHz shift | both in one SDC, both timed by the sign-off run on `r11`; in func the scan inputs are bounded by one shift period, with a proof (`make check-scan-inputs`) | sign-off run on `r11` |
+| modes | func and 200 MHz shift | both in one SDC, both timed by the sign-off run on `r13`; in func the scan inputs are bounded by one shift period, with a proof (`make check-scan-inputs`) | sign-off run on `r13` |
 | scan | full scan | 16 chains, 14 on clk (889 to 890 flops), 2 on aclk (868); ordered by clock leaf after the tree, 2,514 links between leaves | `r10`: `make check-floorplan`, clock stage log |
-| scan shift | every chain shifts | 16 chains pass on the final database of `r11`; a cut chain fails (shown on `032bafd`) | `make scan-sim` on `r11`'s `6_final.odb` |
-| no unknown control output after reset | four-state simulation | pass on the final netlist of `r11`; fails without the power-up `rst_n` (shown on the synthesized netlist of `r5`) | `make xprop` |
+| scan shift | every chain shifts | 16 chains pass on the final database of `r13`; a cut chain fails (shown on `032bafd`) | `make scan-sim` on `r13`'s `6_final.odb` |
+| no unknown control output after reset | four-state simulation | pass on the final netlist of `r13`; fails without the power-up `rst_n` (shown on the synthesized netlist of `r5`) | `make xprop` |
 | clock gating | gated groups as planned | 185 clock gates in the RTL, 1,566 after they are split to at most 32 flops within 20 um (40 within 40 um in the bank channels) | `make units`, `r10` clock stage |
-| skew, insertion delay | 80 ps, 350 ps | extracted: clk 271.6 to 329.2 ps with 57.6 ps of skew at SS, 196.9 to 245.7 ps with 48.8 ps at FF (`r7`: 70.7 ps at SS) | `make clock-report` on `r11`'s final database with sign-off's SPEF |
-| SLVT share | at most 32% | 16.7% at placement, 17.7% of 106,328 cells on the final database | `make check-vt` on `r10`'s placement and `r11`'s final database |
+| skew, insertion delay | 80 ps, 350 ps | extracted: clk 271.6 to 329.2 ps with 57.6 ps of skew at SS, 196.9 to 245.7 ps with 48.8 ps at FF (`r7`: 70.7 ps at SS) | `make clock-report` on `r13`'s final database with sign-off's SPEF |
+| SLVT share | at most 32% | 16.7% at placement, 17.7% of 106,370 cells on the final database | `make check-vt` on `r10`'s placement and `r13`'s final database |
 | outline | 1.2:1 at 52% | core 311.0 x 259.2 um (1.20:1), die 83,089 um2; starting utilization 51.99%, 53.0% after detailed placement | `r10`: `make check-floorplan` |
 | die area | at most 86,500 um2 | 83,089 um2 | `r10` floorplan |
 | pin sides, macro orientation | AXI north, command west, LLR east | pass | `r10`: `make check-floorplan` |
-| IR drop | 2% per rail | 1.19% (8.3 mV), static | sign-off run on `r11` |
-| power | at the workload's activity | 105.6 mW, 56.3 mW of it in the SRAM macros | sign-off run on `r11` |
-| throughput | 222 256-QAM cells per 1,000 cycles | 228 | bench run `test=workload` at 21 units (sign-off run on `r11`) |
+| IR drop | 2% per rail | 1.19% (8.3 mV), static | sign-off run on `r13` |
+| power | at the workload's activity | 105.6 mW, 56.3 mW of it in the SRAM macros | sign-off run on `r13` |
+| throughput | 222 256-QAM cells per 1,000 cycles | 228 | bench run `test=workload` at 21 units (sign-off run on `r13`) |
 | 64-QAM rate | one smaller cell every cycle (requirements) | a 64-QAM point takes two cycles at 21 units (25 candidates); QPSK and 16-QAM one | interface document, Throughput |
 | size | about 50,000 placed cells, replaced by the measured 21-unit counts | 102,459 synthesized, 99,736 placed, 106,050 without fillers and taps after repair at global routing | `make units`, `make place-timing` and `make hold-report` on `r10`; see the plan |
-| hold buffers | fixed at their causes | 4,046 on the final database of `r11` (3,758 in `r10` at global routing, 2,894 in `r7`, 17,534 in `r5`) | `make hold-report` on `r11`'s `6_final.odb` |
-| product rules on the routed database | no trunk wire below M6, padding, free reserved tracks | 3,866 pieces below M6 outside via stacks on all 379 trunk nets, longest 11.4 um (`r7`: 2,080, longest 89.8 um on M5); padding and reserved tracks pass | `make check-rules` on `r11`'s final database |
-| DRC, LVS, routing | clean | routing (router clean in iteration 5), LVS and DRC pass (`r7`: `M6.W.3` and `M7.W.3` at the double-width trunk's ends) | sign-off run on `r11` |
+| hold buffers | fixed at their causes | 4,082 on the final database of `r13`: 4,046 from global routing and 36 from the ECO stage (3,758 in `r10` at global routing, 2,894 in `r7`, 17,534 in `r5`) | `make hold-report` on `r13`'s `6_final.odb` |
+| product rules on the routed database | no trunk wire below M6, padding, free reserved tracks | 3,883 pieces below M6 outside via stacks on all 379 trunk nets, longest 16.0 um (`r11` before the ECO: 3,866, longest 11.4 um; `r7`: 2,080, longest 89.8 um on M5); padding and reserved tracks pass | `make check-rules` on `r13`'s final database |
+| DRC, LVS, routing | clean | routing (router clean in iteration 5, ECO router clean in iteration 3), LVS and DRC pass (`r7`: `M6.W.3` and `M7.W.3` at the double-width trunk's ends) | sign-off run on `r13` |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its block is the final database of
+run `r13`, and every figure below comes from a run on that database:
+
+| what | from |
+| --- | --- |
+| RTL | frozen at `82e07cc` (21 distance units) |
+| synthesis to detailed routing | flow of `42ab144`: run `r10`'s placement (clean build of `6ecd3e7`, the same flow to placement), run `r11`'s clock stage, global routing (eight threads) and detailed routing (fourteen threads) |
+| ECO stage, final report, GDS | flow of `566aa87`, `make redo-final NUM_CORES=14` (run `r13`) |
+| sign-off | `signoff run signoff/t2_demap.toml --record` on `r13`: `SIGNOFF PASS`, 28 checks passed, `signoff` 1.6d (`runs/signoff.csv`) |
+| the project's own checks | `make project-checks` on `r13`'s final database, one target at a time: all pass except `make check-rules` (3,883 trunk pieces below M6) |
+| hand-off views | `make handoff` on `r13`'s final database: every view written and read back in 22 min |
+| targets table, Integration notes | the runs above |
+
+What a chip team should know before using it:
+
+* Hold at FF is met by +0.34 ps, at one scan link between two distance
+  units. Hold inside a top's flat timing may read worse
+  than the block alone, so the chip should time hold flat with this block's
+  netlist and SPEF, not only with its timing model.
+* Open items, each in `signoff/pending`: trunk wires below M6 (the product
+  rule on trunk routing) and the size against the planned 50,000 cells.
+* The SS and FF SPEF of the hand-off are one extraction (the platform has
+  one set of RC rules).
+* One `make signoff` from a clean checkout has not been run to its end; the
+  stages were run as listed above.
 
 ## Open question for the customer
 
@@ -102,7 +130,7 @@ this repository.
 | --- | --- |
 | `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff` beside the flow through global placement (without the timing- and routability-driven modes), `signoff --early` on the placed database, the floorplan, SLVT and starting-utilization checks, and the cases of the scan-input proof, the trunk rule, the hold report, the LEF check and the timing-model comparison; 33 minutes at `NUM_CORES=4` in a fresh clone of `e185fd2`, beside the sign-off run and the hand-off views (19 minutes alone in a fresh clone of `2fa5f53`, before the hand-off cases) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/`; `make final` includes the ECO stage and the GDS |
-| `make redo-final` | the ECO stage, final report and GDS again, from the routed database; the ECO stage only reports the misses unless `ECO_REPAIR=1` is given (its repair on r11 routed clean, and its first run stopped at filler placement; see the run r11 record) |
+| `make redo-final` | the ECO stage, final report and GDS again, from the routed database; the ECO stage repairs the misses on the routed database (run r13), and with `ECO_REPAIR=0` only reports them |
 | `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml` and every check of the project's own on the same final database (`make project-checks`); fails when any fails |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check on the placed database and the starting utilization on the floorplan database, and the same with a turned bank and a larger outline, which must fail |
 | `make check-vt`, `make picture` | the SLVT share, and the layout picture with the units in colour and the clock trunk |
