@@ -123,6 +123,16 @@ been written):
   below M6 outside via stacks on all 379 trunk nets, longest 15.980 um
   (r11 before the repair: 3,866, longest 11.4 um: the ECO router moved
   trunk wires too); padding (5,846 padded cells) and reserved tracks pass;
+* ``make check-rules-bad`` on the same database, with one planted
+  violation of each rule, failed as it must::
+
+      planted trunk violation: reported (clk: M3 wire)
+      planted padding violation: reported (u_demap/g_unit\[9\].u_distance_unit/_2243_: right)
+      planted reserved violation: reported (VSS: M6 special wire (157.653 131.776) (158.653 131.808))
+      FAIL: 1 padded cells without their padding (5846 padded cells placed)
+      FAIL: 1 shapes on reserved tracks (5116045 net shapes, M5 1313 tracks, M6 823 tracks)
+      PRODUCT RULES FAIL
+
 * ``make check-vt``: 106,370 cells, SLVT 17.7%, passed;
 * ``make check-floorplan``: passed (starting utilization 51.99%);
 * ``make check-scan-inputs``: ``SCAN INPUTS PASS``;
