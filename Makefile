@@ -8,8 +8,12 @@ OPENROAD ?= openroad
 PROJECT := $(abspath .)
 CONFIG := $(PROJECT)/flow/config.mk
 
-# One flow at a time uses eight threads.
+# Thread counts are pinned, since placement, the tree and the router give
+# other results at other counts. Synthesis to global routing runs on
+# NUM_CORES, detailed routing, the ECO stage, the final report and the GDS
+# on ROUTE_CORES: eight and fourteen are the counts of the signed-off run r13.
 NUM_CORES ?= 8
+ROUTE_CORES ?= 14
 NUM_DU ?= 21
 FLOW_VARIANT ?= $(if $(filter 21,$(NUM_DU)),base,du$(NUM_DU))
 BUILD ?= $(PROJECT)/build/t2_demap$(if $(filter base,$(FLOW_VARIANT)),,/$(FLOW_VARIANT))
@@ -151,13 +155,16 @@ cts: synth floorplan-inputs rules
 	$(ORFS) cts
 
 route: synth floorplan-inputs rules
-	$(ORFS) route
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 final: synth floorplan-inputs rules
-	$(ORFS) finish
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 gds: synth floorplan-inputs rules
-	$(ORFS) gds
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds
 
 # Rerun one stage from the saved database of the stage before.
 redo-floorplan: floorplan-inputs rules
@@ -171,12 +178,13 @@ redo-cts: floorplan-inputs rules
 	$(ORFS) do-cts
 
 redo-route: floorplan-inputs rules
-	$(ORFS) do-route
+	$(ORFS) do-grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The ECO stage (flow/eco.tcl), the final report and the GDS, from the routed database
 redo-final: floorplan-inputs rules
-	$(ORFS) do-finish
-	$(ORFS) gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds
 
 # Through global placement, then the design and its constraints are checked.
 ci-flow: synth floorplan-inputs rules

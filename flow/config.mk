@@ -130,9 +130,10 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
-# Pre-routed trunk nets (flow/trunk_route.tcl): on run r9's tree it routed
-# 258 of 379 trunk nets without a piece below M6, and global routing kept
-# them, but no detailed route has run with it.
+# Pre-routed trunk nets (flow/trunk_route.tcl): on run r11's tree (the
+# clock stage of run r14, the same database) it routes 369 of 379 trunk
+# nets without a piece below M6, 56 of them as strand pairs and 55 as single
+# wires in place of a pair. Run r14 is the first detailed route with it.
 export TRUNK_PREROUTE ?= 0
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 # The router's markers of every iteration are kept, so that those of the

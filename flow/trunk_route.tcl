@@ -957,6 +957,7 @@ foreach entry [lsort -integer -index 0 $order] {
 
 set routed 0
 set paired 0
+set single 0
 set left {}
 set wire6 0
 set wire7 0
@@ -974,16 +975,30 @@ foreach entry [lsort -integer -index 0 $order] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
     lassign [trunk_plan_pair $net] ok plan detail
-    if {!$ok} {
-      lappend left [list $name "[$rule getName], $plan" $detail]
+    if {$ok} {
+      lassign [trunk_write_pair $net $plan] length6 length7
+      $net setNonDefaultRule NULL
+      incr wire6 $length6
+      incr wire7 $length7
+      incr routed
+      incr paired
       continue
     }
-    lassign [trunk_write_pair $net $plan] length6 length7
+    # A net that finds no pair is routed as one minimum-width wire, the form
+    # that the extraction reads a wider wire in as well, and its rule comes
+    # off too; only a net that finds neither form is left to the router.
+    set pair_failure "[$rule getName], $plan"
+    lassign [trunk_plan $net] ok plan detail
+    if {!$ok} {
+      lappend left [list $name "$pair_failure; single wire: $plan" $detail]
+      continue
+    }
+    lassign [trunk_write $net $plan] length6 length7
     $net setNonDefaultRule NULL
     incr wire6 $length6
     incr wire7 $length7
     incr routed
-    incr paired
+    incr single
     continue
   }
   lassign [trunk_plan $net] ok plan detail
@@ -1002,7 +1017,8 @@ set um [expr {double($dbu)}]
 set lines [list [format "%d of %d trunk nets routed, %d left to the router, %d stacks reserved" \
   $routed [llength $trunk_nets] [llength $left] $reserved] \
   [format "wire added: %.1f um on M6, %.1f um on M7" [expr {$wire6 / $um}] [expr {$wire7 / $um}]] \
-  [format "%d nets routed as strand pairs, their non-default rule taken off" $paired]]
+  [format "%d nets routed as strand pairs, their non-default rule taken off" $paired] \
+  [format "%d nets under a non-default rule routed as single wires, their rule taken off" $single]]
 set kinds [dict create]
 foreach entry $left {
   dict incr kinds [lindex $entry 1]
