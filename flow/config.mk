@@ -131,9 +131,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 # Pre-routed trunk nets (flow/trunk_route.tcl): on run r11's tree (the
-# clock stage of run r14, the same database) it routes 369 of 379 trunk
-# nets without a piece below M6, 56 of them as strand pairs and 55 as single
-# wires in place of a pair. Run r14 is the first detailed route with it.
+# clock stage of run r14, the same database) it routes all 379 trunk nets,
+# with one dogleg on 15 stubs and two cells moved by one and two sites, and
+# the product rule check passes on the result. Run r14 routed in detail with
+# an earlier form that left 10 nets to the router.
 export TRUNK_PREROUTE ?= 0
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 # The router's markers of every iteration are kept, so that those of the

@@ -492,6 +492,45 @@ proc trunk_stub_patch {x xs} {
   return [list $start [expr {-$::trunk_half(M6)}] [expr {$start + $reach + 2}] $::trunk_half(M6)]
 }
 
+# A stub whose own M6 track is not clear to the spine may take one dogleg:
+# M6 on its own track to an M7 column c, M7 to another M6 track yd, and M6
+# on that track to the spine. The jog and both pieces of M6 are kept long
+# enough for the minimum area, and the two V6 cuts of the jog at least two
+# M6 pitches apart for the cut spacing.
+proc trunk_dogleg_shapes {x y c yd xs} {
+  set half6 $::trunk_half(M6)
+  lassign $::trunk_enclosure(M6,M7) fx1 fy1 fx2 fy2
+  return [list \
+    [list M6 [expr {min($x, $c) - $half6}] [expr {$y - $half6}] [expr {max($x, $c) + $half6}] [expr {$y + $half6}]] \
+    [trunk_box M6 M6 $c $y] \
+    [list M7 [expr {$c + $fx1}] [expr {min($y, $yd) + $fy1}] [expr {$c + $fx2}] [expr {max($y, $yd) + $fy2}]] \
+    [trunk_box M6 M6 $c $yd] \
+    [list M6 [expr {min($c, $xs) - $half6}] [expr {$yd - $half6}] [expr {max($c, $xs) + $half6}] [expr {$yd + $half6}]] \
+    [trunk_box M6 M6 $xs $yd] [trunk_box M7 M6 $xs $yd]]
+}
+
+# dogleg choices {c yd} for a stack top at (x, y) and a spine at xs, nearest first
+proc trunk_doglegs {x y xs} {
+  set reach6 $::trunk_reach(M6)
+  set reach7 $::trunk_reach(M7)
+  set found {}
+  foreach c [trunk_near M7 $x [expr {round(3.0 * $::trunk_bin)}]] {
+    if {abs($c - $x) < $reach6 || abs($c - $xs) < max($reach6, 3 * $::trunk_pitch7)} {
+      continue
+    }
+    if {($c - $x) * ($xs - $c) < 0} {
+      continue
+    }
+    foreach yd [trunk_between M6 [expr {$y - round(3.0 * $::trunk_bin)}] [expr {$y + round(3.0 * $::trunk_bin)}]] {
+      if {abs($yd - $y) < max($reach7, 2 * $::trunk_pitch6)} {
+        continue
+      }
+      lappend found [list [expr {abs($c - $x) + abs($yd - $y)}] $c $yd]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] { lrange $entry 1 2 }]
+}
+
 # Terminals and stack choices of a net, as {1 options xs_fixed} or {0 kind detail}.
 proc trunk_options {net} {
   set owner [$net getName]
@@ -591,7 +630,12 @@ proc trunk_plan {net} {
   }
 
   set half7 $::trunk_half(M7)
-  foreach xs $spines {
+  # The first pass takes straight stubs only; the second, on the spines
+  # nearest the middle, also doglegs for the stacks whose stubs are blocked.
+  set passes [list [list 0 $spines] [list 1 [lrange $spines 0 49]]]
+  foreach pass $passes {
+  lassign $pass dogleg pass_spines
+  foreach xs $pass_spines {
     set picked {}
     set ys {}
     foreach choices $options {
@@ -607,12 +651,30 @@ proc trunk_plan {net} {
           break
         }
       }
+      if {$chosen eq "" && $dogleg} {
+        foreach stack $choices {
+          lassign $stack start x1 y2 x3 y4 x5 y6
+          if {$start eq "port7"} {
+            continue
+          }
+          foreach choice [trunk_doglegs $x5 $y6 $xs] {
+            lassign $choice c yd
+            if {[trunk_all_clear [trunk_dogleg_shapes $x5 $y6 $c $yd $xs] $owner]} {
+              set chosen [concat [lrange $stack 0 8] [list $c $yd]]
+              break
+            }
+          }
+          if {$chosen ne ""} {
+            break
+          }
+        }
+      }
       if {$chosen eq ""} {
         set picked {}
         break
       }
       lappend picked $chosen
-      lappend ys [lindex $chosen 6]
+      lappend ys [expr {[llength $chosen] > 9 ? [lindex $chosen 10] : [lindex $chosen 6]}]
     }
     if {$picked eq ""} {
       continue
@@ -625,7 +687,8 @@ proc trunk_plan {net} {
     }
     return [list 1 [list $picked $xs $ymin $ymax]]
   }
-  return [list 0 "no M7 spine that every stack top reaches on M6" $detail]
+  }
+  return [list 0 "no M7 spine that every stack top reaches on M6, with or without a dogleg" $detail]
 }
 
 # wires of a planned net, and its shapes in the occupancy
@@ -637,7 +700,7 @@ proc trunk_write {net plan} {
   $encoder begin $wire
   set length6 0
   foreach stack $stacks {
-    lassign $stack start x1 y2 x3 y4 x5 y6 shapes patches
+    lassign $stack start x1 y2 x3 y4 x5 y6 shapes patches c yd
     if {$start eq "port7"} {
       continue
     }
@@ -646,6 +709,22 @@ proc trunk_write {net plan} {
       $encoder addPoint $x5 $y6
     } else {
       trunk_write_stack $encoder $stack $owner
+    }
+
+    # a dogleg: M6 to column c, M7 to track yd, M6 to the spine
+    if {$c ne ""} {
+      $encoder addPoint $c $y6
+      $encoder addTechVia $::trunk_via(M6)
+      $encoder addPoint $c $yd
+      $encoder addTechVia $::trunk_via(M6)
+      $encoder addPoint $xs $yd
+      $encoder addTechVia $::trunk_via(M6)
+      incr length6 [expr {abs($c - $x5) + abs($xs - $c)}]
+      incr ::doglegs
+      foreach shape [trunk_dogleg_shapes $x5 $y6 $c $yd $xs] {
+        trunk_add {*}$shape $owner
+      }
+      continue
     }
 
     # M6 to the spine
@@ -938,6 +1017,63 @@ foreach net $trunk_nets {
   lappend order [list [expr {[$box dx] + [$box dy]}] $net]
 }
 
+# A trunk pin without a legal stack where its cell stands moves its cell
+# along the row, up to sixteen sites either way, to the nearest place where
+# the cell is two sites clear of every other cell (which keeps the padding
+# of both) and the pin has a stack.
+proc trunk_place_clear {inst x y} {
+  set master [$inst getMaster]
+  set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+  set margin [expr {2 * [$site getWidth]}]
+  set x1 [expr {$x - $margin}]
+  set x2 [expr {$x + [$master getWidth] + $margin}]
+  set y2 [expr {$y + [$master getHeight]}]
+  set inside 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $y && [$box yMax] >= $y2 && [$box xMin] <= $x && [$box xMax] >= $x + [$master getWidth]} {
+      set inside 1
+      break
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y} {
+      return 0
+    }
+  }
+  return 1
+}
+set ::trunk_moved {}
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if {[llength [trunk_stacks $iterm [$net getName] 1]] > 0} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x0 y0
+    set step [[[lindex [$block getRows] 0] getSite] getWidth]
+    foreach k {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16} {
+      set x [expr {$x0 + $k * $step}]
+      if {![trunk_place_clear $inst $x $y0]} {
+        continue
+      }
+      $inst setLocation $x $y0
+      if {[llength [trunk_stacks $iterm [$net getName] 1]] > 0} {
+        lappend ::trunk_moved [format "%s moved %d sites for a stack on %s" [$inst getName] $k [$iterm getName]]
+        break
+      }
+      $inst setLocation $x0 $y0
+    }
+  }
+}
+
 # A stack is reserved on every pin first, also on the nets left to the
 # router, so that no wire of an earlier net runs over a pin whose stack
 # can only reach one M6 track.
@@ -958,6 +1094,7 @@ foreach entry [lsort -integer -index 0 $order] {
 set routed 0
 set paired 0
 set single 0
+set ::doglegs 0
 set left {}
 set wire6 0
 set wire7 0
@@ -1018,7 +1155,9 @@ set lines [list [format "%d of %d trunk nets routed, %d left to the router, %d s
   $routed [llength $trunk_nets] [llength $left] $reserved] \
   [format "wire added: %.1f um on M6, %.1f um on M7" [expr {$wire6 / $um}] [expr {$wire7 / $um}]] \
   [format "%d nets routed as strand pairs, their non-default rule taken off" $paired] \
-  [format "%d nets under a non-default rule routed as single wires, their rule taken off" $single]]
+  [format "%d nets under a non-default rule routed as single wires, their rule taken off" $single] \
+  [format "%d stubs with a dogleg" $::doglegs] \
+  [format "%d cells moved for a stack" [llength $::trunk_moved]] {*}[lmap line $::trunk_moved { string cat "  " $line }]]
 set kinds [dict create]
 foreach entry $left {
   dict incr kinds [lindex $entry 1]
