@@ -638,6 +638,7 @@ proc trunk_plan {net} {
   foreach xs $pass_spines {
     set picked {}
     set ys {}
+    set cuts {}
     foreach choices $options {
       set chosen {}
       foreach stack $choices {
@@ -646,8 +647,10 @@ proc trunk_plan {net} {
           set chosen $stack
           break
         }
-        if {[trunk_all_clear [trunk_stub_shapes $x5 $y6 $xs] $owner]} {
+        set added [list [list $xs $y6]]
+        if {[trunk_cuts_clear $cuts $added] && [trunk_all_clear [trunk_stub_shapes $x5 $y6 $xs] $owner]} {
           set chosen $stack
+          set cuts [concat $cuts $added]
           break
         }
       }
@@ -659,8 +662,10 @@ proc trunk_plan {net} {
           }
           foreach choice [trunk_doglegs $x5 $y6 $xs] {
             lassign $choice c yd
-            if {[trunk_all_clear [trunk_dogleg_shapes $x5 $y6 $c $yd $xs] $owner]} {
+            set added [list [list $c $y6] [list $c $yd] [list $xs $yd]]
+            if {[trunk_cuts_clear $cuts $added] && [trunk_all_clear [trunk_dogleg_shapes $x5 $y6 $c $yd $xs] $owner]} {
               set chosen [concat [lrange $stack 0 8] [list $c $yd]]
+              set cuts [concat $cuts $added]
               break
             }
           }
@@ -699,6 +704,10 @@ proc trunk_write {net plan} {
   set encoder [odb::dbWireEncoder]
   $encoder begin $wire
   set length6 0
+  # Two stack tops of one net may share an M6 track, and then their V6 at
+  # the spine: it is written once (run r14's router marked each doubled cut
+  # as a cut short and stopped on such a net with DRT-1231).
+  set written [dict create]
   foreach stack $stacks {
     lassign $stack start x1 y2 x3 y4 x5 y6 shapes patches c yd
     if {$start eq "port7"} {
@@ -718,7 +727,10 @@ proc trunk_write {net plan} {
       $encoder addPoint $c $yd
       $encoder addTechVia $::trunk_via(M6)
       $encoder addPoint $xs $yd
-      $encoder addTechVia $::trunk_via(M6)
+      if {![dict exists $written $xs,$yd]} {
+        $encoder addTechVia $::trunk_via(M6)
+        dict set written $xs,$yd 1
+      }
       incr length6 [expr {abs($c - $x5) + abs($xs - $c)}]
       incr ::doglegs
       foreach shape [trunk_dogleg_shapes $x5 $y6 $c $yd $xs] {
@@ -733,7 +745,10 @@ proc trunk_write {net plan} {
       $encoder addRect {*}$patch
     }
     $encoder addPoint $xs $y6
-    $encoder addTechVia $::trunk_via(M6)
+    if {![dict exists $written $xs,$y6]} {
+      $encoder addTechVia $::trunk_via(M6)
+      dict set written $xs,$y6 1
+    }
     incr length6 [expr {abs($xs - $x5)}]
     foreach shape [trunk_stub_shapes $x5 $y6 $xs] {
       trunk_add {*}$shape $owner
@@ -958,6 +973,7 @@ proc trunk_write_pair {net plan} {
   set owner [$net getName]
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
+  set written [dict create]
   set length6 0
   set length7 0
   foreach stack $stacks {
@@ -987,6 +1003,10 @@ proc trunk_write_pair {net plan} {
       incr length7 [expr {abs($partner - $y6)}]
     }
     foreach cut [trunk_pair_cuts $y6 $partner $strap $xs $xs2] {
+      if {[dict exists $written [join $cut ,]]} {
+        continue
+      }
+      dict set written [join $cut ,] 1
       $encoder newPath $::trunk_layer(M6) ROUTED
       $encoder addPoint {*}$cut
       $encoder addTechVia $::trunk_via(M6)
