@@ -209,6 +209,17 @@ and holds the main figures of the last recorded whole run.
      - 102,459
      - 53.0%
 
+   * - r14
+     - ``82e07cc``, flow of ``d612da2`` with ``TRUNK_PREROUTE=1``, from an empty build folder
+     - detailed routing, stopped in iteration 4 on ``DRT-1231``
+     - +8.25 ps after repair at global routing
+     - 0
+     - met
+     - 0 (global route)
+     - 37,769, 4,629, 2,728, 303 (123 doubled V6 cuts of the pre-route)
+     - 102,459
+     - 53.0%
+
 ``t2_demap_layout.png`` is written by ``make picture`` from the final
 database of run ``r13``. Cells are coloured by unit, the macros are labelled
 outlines, and the routed wires of the core clock's trunk, branches and taps

@@ -33,8 +33,14 @@ the final database against the planned 50,000, which the measured 21-unit
 counts replace (Plan of t2_demap, "Cell count and the number of distance
 units"). Both are listed in `signoff/pending`. The signed-off database was
 built stage by stage (eight threads to global routing, fourteen for
-detailed routing and the ECO stage); one `make signoff` from a clean
-checkout has not been run through to the end.
+detailed routing and the ECO stage); `make signoff` now pins those counts
+by stage (`NUM_CORES`, `ROUTE_CORES`), and a rebuild from an empty build
+folder gave the same clock-stage database, byte for byte (run `r14`), but
+one `make signoff` from a clean checkout has not been run through to the
+end. The third attempt on the trunk rule, trunk nets routed before global
+routing (`TRUNK_PREROUTE=1`, off by default), reached detailed routing in
+run `r14` and stopped there on a fault of the pre-route that is since
+mended (`runs/2026-12-22-r14.rst`).
 
 ## Targets
 
@@ -90,7 +96,9 @@ What a chip team should know before using it:
 * The SS and FF SPEF of the hand-off are one extraction (the platform has
   one set of RC rules).
 * One `make signoff` from a clean checkout has not been run to its end; the
-  stages were run as listed above.
+  stages were run as listed above. A rebuild to the clock stage from an
+  empty build folder (run `r14`) gave r11's clock-stage database byte for
+  byte.
 
 ## Open question for the customer
 
@@ -129,7 +137,7 @@ this repository.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff` beside the flow through global placement (without the timing- and routability-driven modes), `signoff --early` on the placed database, the floorplan, SLVT and starting-utilization checks, and the cases of the scan-input proof, the trunk rule, the hold report, the LEF check and the timing-model comparison; 33 minutes at `NUM_CORES=4` in a fresh clone of `e185fd2`, beside the sign-off run and the hand-off views (19 minutes alone in a fresh clone of `2fa5f53`, before the hand-off cases) |
-| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/`; `make final` includes the ECO stage and the GDS |
+| `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/`; `make final` includes the ECO stage and the GDS; synthesis to global routing run on `NUM_CORES` threads (8), detailed routing and later on `ROUTE_CORES` (14), the counts of run r13; `TRUNK_PREROUTE=1` routes the trunk nets before global routing (`flow/trunk_route.tcl`) |
 | `make redo-final` | the ECO stage, final report and GDS again, from the routed database; the ECO stage repairs the misses on the routed database (run r13), and with `ECO_REPAIR=0` only reports them |
 | `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml` and every check of the project's own on the same final database (`make project-checks`); fails when any fails |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check on the placed database and the starting utilization on the floorplan database, and the same with a turned bank and a larger outline, which must fail |
