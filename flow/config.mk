@@ -134,7 +134,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 # clock stage of run r14, the same database) it routes all 379 trunk nets,
 # with one dogleg on 15 stubs and two cells moved by one and two sites, and
 # the product rule check passes on the result. Run r14 routed in detail with
-# an earlier form that left 10 nets to the router.
+# an earlier form that left 10 nets to the router; run r15, with this form,
+# ended with 12 M7 markers and 588 pieces below M6 on 123 nets, so it stays off.
 export TRUNK_PREROUTE ?= 0
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 # The router's markers of every iteration are kept, so that those of the

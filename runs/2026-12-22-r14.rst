@@ -1,5 +1,5 @@
-Run r14: a clean rebuild to the clock stage, and the trunk routed before global routing
-======================================================================================
+Runs r14 and r15: a clean rebuild to the clock stage, and the trunk routed before global routing
+===================================================================================================
 
 Run r14 is the third attempt on the product rule for trunk wires (no trunk
 wire below M6 outside the via stacks that the plan allows, Plan of
@@ -109,3 +109,61 @@ sites clear of every other cell in the same row), not by
 the global-routing stage move a cell under a pre-routed stack is not
 checked here; the product rule check on a routed database would show it
 as pieces below M6.
+
+Run r15: the mended pre-route through detailed routing
+------------------------------------------------------
+
+Run r15 is run r14's clock stage (the same ``4_cts.odb``) taken through
+``make redo-route TRUNK_PREROUTE=1`` with the flow of ``2a11b7f``: global
+routing at eight threads, detailed routing at fourteen, alone on the
+machine.
+
+* Pre-route: ``379 of 379 trunk nets routed, 0 left to the router``,
+  17,118.8 um on M6 and 11,179.3 um on M7.
+* Global routing: no overflow, worst setup slack +9.08 ps at SS after the
+  repair (global-route report); the detailed-routing stage's hook routed
+  the design globally again (``FLW-0767``).
+* Detailed routing, 1 h 03 min, peak 38.3 GB::
+
+      iteration 0   38,153 violations
+      iteration 1    5,039
+      iteration 2    2,971
+      iteration 3      448   (356 of them naming a clock net: 91 M7 shorts,
+                              76 M7 end-of-line, 76 M7 spacing, 75 M7 rect-only)
+      iteration 4      352
+      ...
+      iteration 63      12   (all 12 "Rect Only" on M7, on clock_branch_2_1_net
+                              and clock_branch_15_0_net)
+
+  The router ran all its iterations and ended with 12 markers, so the
+  routing is not clean. The 12 markers are 64 x 32 nm M7 via enclosures
+  at the ends of M7 pieces of two branch nets whose stubs were written by
+  the pre-route; which of its shapes (the dogleg jog or a strand pair's
+  strap) they belong to was not traced.
+* ``make check-rules RULES_ODB=build/t2_demap/results/5_route.odb``::
+
+      FAIL: 588 clock-trunk wires below M6 outside via stacks (379 trunk nets of 2278 clock nets,
+      123 with such wires, 0 not routed, longest 5.228 um; ...)
+      pass: 0 padded cells without their padding (5846 padded cells placed)
+      pass: 0 shapes on reserved tracks (5050885 net shapes, M5 1313 tracks, M6 823 tracks)
+      PRODUCT RULES FAIL
+
+  Against run r13 (3,883 pieces on all 379 nets, longest 16.0 um), the
+  pre-route leaves 256 trunk nets without a piece below M6. On the other
+  123 the router replaced pre-routed wires with its own where its
+  markers involved them: the longest pieces are M4 and M5 runs of 2.5 to
+  5.2 um on branch nets and on the fabric clock's tree.
+
+The ECO stage, extraction, timing after routing and sign-off did not run
+on r15: the session's time did not allow them after the route. The
+routed database is not kept in the repository.
+
+What this leaves
+----------------
+
+The pre-route keeps 256 of 379 trunk nets free of wires below M6 through
+detailed routing. The router still touches the rest because the
+pre-routed M7 shapes conflict with it (shorts, spacing and end-of-line
+markers on M7 in iteration 3, and the 12 rect-only markers at the end).
+The next step is to find those M7 conflicts on the routed database,
+shape by shape, before another detailed route.

@@ -220,6 +220,17 @@ and holds the main figures of the last recorded whole run.
      - 102,459
      - 53.0%
 
+   * - r15
+     - ``82e07cc``, flow of ``2a11b7f`` with ``TRUNK_PREROUTE=1``, r14's clock stage
+     - detailed routing, ended with 12 markers; ``make check-rules``: 588 pieces below M6 on 123 of 379 trunk nets, longest 5.2 um
+     - +9.08 ps after repair at global routing
+     - 0
+     - met
+     - 0 (global route)
+     - 38,153, 5,039, 2,971, 448, ... 12 after iteration 63 (M7 rect-only on two branch nets)
+     - 102,459
+     - 53.0%
+
 ``t2_demap_layout.png`` is written by ``make picture`` from the final
 database of run ``r13``. Cells are coloured by unit, the macros are labelled
 outlines, and the routed wires of the core clock's trunk, branches and taps

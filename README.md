@@ -39,8 +39,10 @@ folder gave the same clock-stage database, byte for byte (run `r14`), but
 one `make signoff` from a clean checkout has not been run through to the
 end. The third attempt on the trunk rule, trunk nets routed before global
 routing (`TRUNK_PREROUTE=1`, off by default), reached detailed routing in
-run `r14` and stopped there on a fault of the pre-route that is since
-mended (`runs/2026-12-22-r14.rst`).
+run `r14` and stopped there on a fault of the pre-route. With that fault
+mended, run `r15` routed in detail, but its router ended with 12 M7
+markers and `make check-rules` still found 588 pieces below M6 on 123 of
+the 379 trunk nets, longest 5.2 um (`runs/2026-12-22-r14.rst`).
 
 ## Targets
 
