@@ -133,10 +133,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 # Pre-routed trunk nets (flow/trunk_route.tcl): on run r11's tree (the
 # clock stage of run r14, the same database) it routes all 379 trunk nets,
 # with one dogleg on 15 stubs and two cells moved by one and two sites, and
-# the product rule check passes on the result. Run r14 routed in detail with
-# an earlier form that left 10 nets to the router; run r15, with this form,
-# ended with 12 M7 markers and 588 pieces below M6 on 123 nets, so it stays off.
-export TRUNK_PREROUTE ?= 0
+# the product rule check passes on the result. Run r15 wrote them as ROUTED
+# wires, and the router rewired 123 of them (588 pieces below M6); they are
+# now written FIXED, which the router leaves in place, and the flow routes
+# them so by default. Run r16 is the first detailed route of this form.
+export TRUNK_PREROUTE ?= 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 # The router's markers of every iteration are kept, so that those of the
 # first iteration can be read by type and place.

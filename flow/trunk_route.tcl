@@ -1,4 +1,10 @@
 # Trunk nets routed ahead of the router: a via stack on every pin, M6 and M7 between
+#
+# The wires are written as FIXED. The detailed router reads a net whose
+# first path is FIXED as fixed, never rips it up and routes the other nets
+# around it; with ROUTED wires (run r15) it rewired 123 of the 379 trunk
+# nets where its markers touched them, which left 588 pieces below M6.
+set ::trunk_wire_type FIXED
 
 if {![info exists ::product_rules(trunk_layers)]} {
   source $::env(PRODUCT_RULES)
@@ -714,7 +720,7 @@ proc trunk_write {net plan} {
       continue
     }
     if {$start eq "port"} {
-      $encoder newPath $::trunk_layer(M6) ROUTED
+      $encoder newPath $::trunk_layer(M6) $::trunk_wire_type
       $encoder addPoint $x5 $y6
     } else {
       trunk_write_stack $encoder $stack $owner
@@ -743,6 +749,8 @@ proc trunk_write {net plan} {
     set patch [trunk_stub_patch $x5 $xs]
     if {$patch ne ""} {
       $encoder addRect {*}$patch
+      lassign $patch px1 py1 px2 py2
+      trunk_add M6 [expr {$x5 + $px1}] [expr {$y6 + $py1}] [expr {$x5 + $px2}] [expr {$y6 + $py2}] $owner
     }
     $encoder addPoint $xs $y6
     if {![dict exists $written $xs,$y6]} {
@@ -757,19 +765,25 @@ proc trunk_write {net plan} {
 
   # spine, with a patch when it is only a via landing
   set half7 $::trunk_half(M7)
-  $encoder newPath $::trunk_layer(M7) ROUTED
+  $encoder newPath $::trunk_layer(M7) $::trunk_wire_type
   $encoder addPoint $xs $ymin
   if {$ymax > $ymin} {
     $encoder addPoint $xs $ymax
   }
   lassign $::trunk_enclosure(M6,M7) vx1 vy1 vx2 vy2
   set reach $::trunk_reach(M7)
+  # The spine is recorded with the V6 enclosures at its ends and its patch,
+  # which reach beyond the wire's own ends.
+  set low [expr {$ymin + $vy1}]
+  set high [expr {$ymax + $vy2}]
   if {$ymax - $ymin + $vy2 - $vy1 < $reach} {
     set start [expr {($ymin - $ymax) / 2 - $reach / 2 - 1}]
     $encoder addRect [expr {-$half7}] $start $half7 [expr {$start + $reach + 2}]
+    set low [expr {min($low, $ymax + $start)}]
+    set high [expr {max($high, $ymax + $start + $reach + 2)}]
   }
   $encoder end
-  trunk_add M7 [expr {$xs - $half7}] [expr {$ymin - $half7}] [expr {$xs + $half7}] [expr {$ymax + $half7}] $owner
+  trunk_add M7 [expr {$xs - $half7}] $low [expr {$xs + $half7}] $high $owner
   return [list $length6 [expr {$ymax - $ymin}]]
 }
 
@@ -777,14 +791,14 @@ proc trunk_write {net plan} {
 proc trunk_write_stack {encoder stack owner} {
   lassign $stack start x1 y2 x3 y4 x5 y6 shapes patches
   if {$start eq "M1"} {
-    $encoder newPath $::trunk_layer(M1) ROUTED
+    $encoder newPath $::trunk_layer(M1) $::trunk_wire_type
     $encoder addPoint $x1 $y2
     $encoder addTechVia $::trunk_via(M1)
     if {$x3 != $x1} {
       $encoder addPoint $x3 $y2
     }
   } else {
-    $encoder newPath $::trunk_layer(M2) ROUTED
+    $encoder newPath $::trunk_layer(M2) $::trunk_wire_type
     $encoder addPoint $x3 $y2
   }
   set points [list M2 $x3 $y2 M3 $x3 $y4 M4 $x5 $y4 M5 $x5 $y6]
@@ -989,15 +1003,15 @@ proc trunk_write_pair {net plan} {
     set columns [lsort -integer -unique [list $strap $xs $xs2]]
     set low [lindex $columns 0]
     set high [lindex $columns end]
-    $encoder newPath $::trunk_layer(M6) ROUTED
+    $encoder newPath $::trunk_layer(M6) $::trunk_wire_type
     $encoder addPoint [expr {min($x5, $low)}] $y6
     $encoder addPoint [expr {max($x5, $high)}] $y6
-    $encoder newPath $::trunk_layer(M6) ROUTED
+    $encoder newPath $::trunk_layer(M6) $::trunk_wire_type
     $encoder addPoint $low $partner
     $encoder addPoint $high $partner
     incr length6 [expr {max($x5, $high) - min($x5, $low) + $high - $low}]
     if {$strap != $xs && $strap != $xs2} {
-      $encoder newPath $::trunk_layer(M7) ROUTED
+      $encoder newPath $::trunk_layer(M7) $::trunk_wire_type
       $encoder addPoint $strap $y6
       $encoder addPoint $strap $partner
       incr length7 [expr {abs($partner - $y6)}]
@@ -1007,7 +1021,7 @@ proc trunk_write_pair {net plan} {
         continue
       }
       dict set written [join $cut ,] 1
-      $encoder newPath $::trunk_layer(M6) ROUTED
+      $encoder newPath $::trunk_layer(M6) $::trunk_wire_type
       $encoder addPoint {*}$cut
       $encoder addTechVia $::trunk_via(M6)
     }
@@ -1019,7 +1033,7 @@ proc trunk_write_pair {net plan} {
   # spines
   lassign $::trunk_enclosure(M6,M7) fx1 fy1 fx2 fy2
   foreach x [list $xs $xs2] {
-    $encoder newPath $::trunk_layer(M7) ROUTED
+    $encoder newPath $::trunk_layer(M7) $::trunk_wire_type
     $encoder addPoint $x $ymin
     $encoder addPoint $x $ymax
     trunk_add M7 [expr {$x + $fx1}] [expr {$ymin + $fy1}] [expr {$x + $fx2}] [expr {$ymax + $fy2}] $owner
