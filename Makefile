@@ -91,8 +91,10 @@ ci:
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_NETLIST = $(RESULTS)/6_final.v
 SIGNOFF_DIR = $(PROJECT)/build/signoff/t2_demap
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final
-	status=0; signoff run signoff/t2_demap.toml || status=1; \
+	status=0; signoff run signoff/t2_demap.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 

@@ -141,7 +141,7 @@ this repository.
 | `make ci` | the test command: model tests, the testbench, coverage and mutants through `signoff` beside the flow through global placement (without the timing- and routability-driven modes), `signoff --early` on the placed database, the floorplan, SLVT and starting-utilization checks, and the cases of the scan-input proof, the trunk rule, the hold report, the LEF check and the timing-model comparison; 33 minutes at `NUM_CORES=4` in a fresh clone of `e185fd2`, beside the sign-off run and the hand-off views (19 minutes alone in a fresh clone of `2fa5f53`, before the hand-off cases) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the flow, stage by stage, databases under `build/`; `make final` includes the ECO stage and the GDS; synthesis to global routing run on `NUM_CORES` threads (8), detailed routing and later on `ROUTE_CORES` (14), the counts of run r13; `TRUNK_PREROUTE=1` routes the trunk nets before global routing (`flow/trunk_route.tcl`) |
 | `make redo-final` | the ECO stage, final report and GDS again, from the routed database; the ECO stage repairs the misses on the routed database (run r13), and with `ECO_REPAIR=0` only reports them |
-| `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml` and every check of the project's own on the same final database (`make project-checks`); fails when any fails |
+| `make signoff` | every stage to GDS, then `signoff run signoff/t2_demap.toml` (with `SIGNOFF_ARGS=--record`, its figures go to `runs/signoff.csv`) and every check of the project's own on the same final database (`make project-checks`); fails when any fails |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check on the placed database and the starting utilization on the floorplan database, and the same with a turned bank and a larger outline, which must fail |
 | `make check-vt`, `make picture` | the SLVT share, and the layout picture with the units in colour and the clock trunk |
 | `make hold-report`, `make hold-report-bad` | hold buffers by endpoint class, and the same on a database without hold buffers, which must stop |
