@@ -151,6 +151,12 @@ export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 # database on unchanged.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_REPAIR ?= 1
+# Hold target of the ECO stage's repair, on the flow's extraction: on run
+# r13 sign-off read hold at FF 2.0 ps below the stage's figure (+0.34 ps
+# against +2.3 ps), and flat timing of a top read hold inside a block 4 to
+# 6 ps worse than the block alone (sign-off tool's help, "closing", ASAP7
+# at 20,000 cells and more), so 8 ps.
+export ECO_HOLD_MARGIN ?= 8
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/setup.tcl

@@ -83,6 +83,8 @@ close $out}
   }
 }
 
+# Hold below the stage's target (ECO_HOLD_MARGIN, ps) counts as a miss.
+set ::eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 proc eco_misses {tag} {
   set misses 0
   foreach corner {slow fast} {
@@ -91,7 +93,7 @@ proc eco_misses {tag} {
     set hold [sta::worst_slack -min -corner $corner]
     eco_say [format "%s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" \
       $tag $corner $setup $hold]
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < 0 || $hold < $::eco_hold_margin} {
       incr misses
     }
   }
@@ -255,7 +257,11 @@ set split [eco_split_clock_leaves [eco_hot_clock_pins]]
 eco_say "clock leaves split: $split"
 repair_design_helper
 repair_timing_helper -setup
-repair_timing_helper -hold
+# The stage's hold target (ECO_HOLD_MARGIN, above): the flow gives the stage no
+# HOLD_SLACK_MARGIN, so run r16's repair stopped at +0.1 ps and its routing
+# left -2.3 ps at FF.
+eco_say "hold repair target: $::eco_hold_margin ps"
+repair_timing_helper -hold -hold_margin $::eco_hold_margin
 # Unchanged cells are LOCKED while the new and resized ones are legalized,
 # so that no routed neighbour moves (in the first run, 412 um of moves left
 # M1 spacing markers that the router did not clear; the cause is not shown).

@@ -1183,6 +1183,25 @@ foreach entry [lsort -integer -index 0 $order] {
   incr routed
 }
 
+# The cells on pre-routed nets are held in place (FIRM). In run r16 the
+# legalization after the repair at global routing moved ten of them by a
+# row or a few sites, and the incremental global router then dropped the
+# wires of their 18 nets, which the detailed router routed below M6
+# (210 pieces, make check-rules on that run's routed database).
+set held 0
+foreach net $trunk_nets {
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+}
+
 # report
 set um [expr {double($dbu)}]
 set lines [list [format "%d of %d trunk nets routed, %d left to the router, %d stacks reserved" \
@@ -1191,7 +1210,8 @@ set lines [list [format "%d of %d trunk nets routed, %d left to the router, %d s
   [format "%d nets routed as strand pairs, their non-default rule taken off" $paired] \
   [format "%d nets under a non-default rule routed as single wires, their rule taken off" $single] \
   [format "%d stubs with a dogleg" $::doglegs] \
-  [format "%d cells moved for a stack" [llength $::trunk_moved]] {*}[lmap line $::trunk_moved { string cat "  " $line }]]
+  [format "%d cells moved for a stack" [llength $::trunk_moved]] {*}[lmap line $::trunk_moved { string cat "  " $line }] \
+  [format "%d cells on pre-routed nets held in place (FIRM)" $held]]
 set kinds [dict create]
 foreach entry $left {
   dict incr kinds [lindex $entry 1]
