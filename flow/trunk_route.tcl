@@ -1073,6 +1073,35 @@ proc trunk_place_clear {inst x y} {
   if {!$inside} {
     return 0
   }
+  # A cell of a placement region's group stays inside the region (run r17's
+  # legalization check stopped on clock_tap_90, moved one site out of the
+  # bank channel that its group fills), and any other cell stays out of
+  # every exclusive region.
+  set group [$inst getGroup]
+  set region [expr {$group eq "NULL" ? "NULL" : [$group getRegion]}]
+  if {$region ne "NULL"} {
+    set within 0
+    foreach box [$region getBoundaries] {
+      if {[$box xMin] <= $x && [$box xMax] >= $x + [$master getWidth] && [$box yMin] <= $y && [$box yMax] >= $y2} {
+        set within 1
+        break
+      }
+    }
+    if {!$within} {
+      return 0
+    }
+  } else {
+    foreach other_region [[ord::get_db_block] getRegions] {
+      if {[$other_region getRegionType] ne "EXCLUSIVE"} {
+        continue
+      }
+      foreach box [$other_region getBoundaries] {
+        if {[$box xMin] < $x + [$master getWidth] && [$box xMax] > $x && [$box yMin] < $y2 && [$box yMax] > $y} {
+          return 0
+        }
+      }
+    }
+  }
   foreach other [[ord::get_db_block] getInsts] {
     if {$other eq $inst} {
       continue
