@@ -14,6 +14,13 @@ set_debug_level DRT report 1
 # routed globally again here, as the global-routing stage does it (pin
 # access, then the router with its arguments); the pre-routed nets are
 # skipped again.
+# Pre-routed nets whose wires the repair at global routing dropped are
+# written again from the plans that the pre-route kept (flow/trunk_route.tcl).
+if {[info exists ::env(TRUNK_PREROUTE)] && $::env(TRUNK_PREROUTE) eq "1"} {
+  set ::trunk_restore 1
+  source $::env(FLOW_DIR)/trunk_route.tcl
+  unset ::trunk_restore
+}
 if {[info exists ::env(TRUNK_PREROUTE)] && $::env(TRUNK_PREROUTE) eq "1" && ![grt::have_routes]} {
   set access_args {}
   append_env_var access_args dbProcessNode -db_process_node 1

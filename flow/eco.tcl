@@ -284,11 +284,13 @@ check_placement -verbose
 # Nets whose pins changed or moved lose their wires and are routed again.
 set after [eco_net_signatures $block]
 set destroyed 0
+set changed {}
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
     continue
   }
   set net [$block findNet $name]
+  lappend changed $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -297,6 +299,16 @@ dict for {name pins} $after {
 }
 eco_say "nets rerouted: $destroyed wires destroyed, [expr {[dict size $after] - [dict size $before]}] nets more than before"
 global_route -end_incremental
+# The incremental global router can drop the wires of pre-routed trunk nets
+# whose cells did not change (run r18, at global routing): those are written
+# again from their plans, all other nets are left to the router.
+if {[info exists ::env(TRUNK_PREROUTE)] && $::env(TRUNK_PREROUTE) eq "1"} {
+  set ::trunk_restore 1
+  set ::trunk_restore_skip $changed
+  source $::env(FLOW_DIR)/trunk_route.tcl
+  unset ::trunk_restore ::trunk_restore_skip
+  eco_say "trunk nets written again from their plans: [llength $::trunk_restored]"
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 -drc_report_iter_step 1]

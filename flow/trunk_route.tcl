@@ -1043,6 +1043,45 @@ proc trunk_write_pair {net plan} {
   return [list $length6 $length7]
 }
 
+# Each pre-routed net keeps its plan in a property of the database, so that
+# a later stage can write the same wires again. In run r18 the incremental
+# global router of the repair at global routing dropped the wires of 8 of
+# the 379 nets, whose cells had neither moved nor changed.
+proc trunk_save_plan {net form plan} {
+  set property [odb::dbStringProperty_find $net trunk_plan]
+  if {$property ne "NULL"} {
+    $property setValue [list $form $plan]
+  } else {
+    odb::dbStringProperty_create $net trunk_plan [list $form $plan]
+  }
+}
+
+# With ::trunk_restore set (the detailed-routing stage's hook and the ECO
+# stage), only the nets that have a plan but lost their wires are written
+# again, from the plan, and the pre-route ends there. Nets named in
+# ::trunk_restore_skip (whose pins changed or moved in the ECO) are left.
+if {[info exists ::trunk_restore] && $::trunk_restore} {
+  set restored {}
+  foreach net $trunk_nets {
+    set property [odb::dbStringProperty_find $net trunk_plan]
+    if {$property eq "NULL" || [$net getWire] ne "NULL"
+        || ([info exists ::trunk_restore_skip] && [$net getName] in $::trunk_restore_skip)} {
+      continue
+    }
+    lassign [$property getValue] form plan
+    if {$form eq "pair"} {
+      trunk_write_pair $net $plan
+    } else {
+      trunk_write $net $plan
+    }
+    lappend restored [$net getName]
+  }
+  set ::trunk_restored $restored
+  utl::info FLW 784 "Trunk routing: [llength $restored] pre-routed nets that had lost their wires written again\
+    from their plans[expr {[llength $restored] ? ": [join $restored {, }]" : ""}]."
+  return
+}
+
 # Nets are routed smallest first, so that a tap net's short spine is not
 # pushed aside by a longer one.
 set order {}
@@ -1177,6 +1216,7 @@ foreach entry [lsort -integer -index 0 $order] {
     lassign [trunk_plan_pair $net] ok plan detail
     if {$ok} {
       lassign [trunk_write_pair $net $plan] length6 length7
+      trunk_save_plan $net pair $plan
       $net setNonDefaultRule NULL
       incr wire6 $length6
       incr wire7 $length7
@@ -1194,6 +1234,7 @@ foreach entry [lsort -integer -index 0 $order] {
       continue
     }
     lassign [trunk_write $net $plan] length6 length7
+    trunk_save_plan $net single $plan
     $net setNonDefaultRule NULL
     incr wire6 $length6
     incr wire7 $length7
@@ -1207,6 +1248,7 @@ foreach entry [lsort -integer -index 0 $order] {
     continue
   }
   lassign [trunk_write $net $plan] length6 length7
+  trunk_save_plan $net single $plan
   incr wire6 $length6
   incr wire7 $length7
   incr routed
