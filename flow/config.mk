@@ -131,13 +131,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 # Pre-routed trunk nets (flow/trunk_route.tcl): on run r11's tree (the
-# clock stage of run r14, the same database) it routes all 379 trunk nets,
-# with one dogleg on 15 stubs and two cells moved by one and two sites, and
-# the product rule check passes on the result. Run r15 wrote them as ROUTED
-# wires, and the router rewired 123 of them (588 pieces below M6); they are
-# now written FIXED, which the router leaves in place, and the flow routes
-# them so by default. Run r16 is the first detailed route of this form.
-export TRUNK_PREROUTE ?= 1
+# clock stage of runs r14 to r19, the same database) it routes all 379
+# trunk nets, and the product rule check passes on the result. Run r15
+# wrote them as ROUTED wires and the router rewired 123 of them (588 pieces
+# below M6). Run r19 wrote them as FIXED wires: the router left them and
+# ended clean, and make check-rules passed on the routed database, but the
+# router had laid other nets' M6 wires over three of them without a marker
+# (three shorts in sign-off's layout-versus-schematic check) and three
+# trunk nets had partial parasitics, so the pre-route is off by default.
+export TRUNK_PREROUTE ?= 0
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 # The router's markers of every iteration are kept, so that those of the
 # first iteration can be read by type and place.

@@ -1,10 +1,12 @@
 # Trunk nets routed ahead of the router: a via stack on every pin, M6 and M7 between
 #
-# The wires are written as FIXED. The detailed router reads a net whose
-# first path is FIXED as fixed, never rips it up and routes the other nets
-# around it; with ROUTED wires (run r15) it rewired 123 of the 379 trunk
-# nets where its markers touched them, which left 588 pieces below M6.
-set ::trunk_wire_type FIXED
+# The wires are written as ROUTED. With ROUTED wires (run r15) the router
+# rewired 123 of the 379 trunk nets where its markers touched them, which
+# left 588 pieces below M6. The detailed router reads a net whose first
+# path is FIXED as fixed and never rips it up, but with FIXED wires (run
+# r19) it also laid other nets' M6 wires over three of them without a
+# marker, which sign-off found as shorts.
+set ::trunk_wire_type ROUTED
 
 if {![info exists ::product_rules(trunk_layers)]} {
   source $::env(PRODUCT_RULES)

@@ -231,6 +231,50 @@ and holds the main figures of the last recorded whole run.
      - 102,459
      - 53.0%
 
+   * - r16
+     - ``82e07cc``, ``476804f`` (pre-route writes FIXED wires, on by default), clock stage of ``a05856a`` (the same bytes as r11)
+     - ECO stage, stopped in the final report; ``make check-rules``: 210 pieces below M6 on 18 of 379 trunk nets, longest 2.0 um (their wires dropped at global routing)
+     - +9.08 ps after repair at global routing; ECO: +9.8 ps, hold -2.3 ps at FF
+     - 0
+     - met
+     - 0 (global route)
+     - router clean in iteration 5 (37,789, 4,701, 2,572, 109, 2, 0), 35 min
+     - 102,459
+     - 53.0%
+
+   * - r17
+     - ``82e07cc``, ``c1409ba`` (cells on pre-routed nets held, ECO hold target 8 ps)
+     - global routing, stopped at its placement check (``clock_tap_90`` moved out of its region)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 102,459
+     - 53.0%
+
+   * - r18
+     - ``82e07cc``, ``c887f24`` (moved cells kept in their regions)
+     - detailed routing, stopped in iteration 0; 8 trunk nets had lost their wires at global routing
+     - +9.08 ps after repair at global routing
+     - 0
+     - met
+     - 0 (global route)
+     - not finished
+     - 102,459
+     - 53.0%
+
+   * - r19
+     - ``82e07cc``, ``db40e99`` (plans kept, lost wires written again), ``make signoff``
+     - sign-off: ``SIGNOFF FAIL`` (routing, DRC, LVS, parasitics, slew); ``make check-rules`` passes on the routed database
+     - sign-off: setup and hold met (ECO: +15.1 ps at SS, hold +4.9 ps at FF)
+     - 0
+     - met
+     - 0 (global route)
+     - router clean in iteration 7 (38,387 ... 0), 37 min; sign-off: 3 shorts, 12 DRC markers (M3.S.6, M4.S.2)
+     - 102,459
+     - 53.0%
+
 ``t2_demap_layout.png`` is written by ``make picture`` from the final
 database of run ``r13``. Cells are coloured by unit, the macros are labelled
 outlines, and the routed wires of the core clock's trunk, branches and taps

@@ -42,7 +42,15 @@ routing (`TRUNK_PREROUTE=1`, off by default), reached detailed routing in
 run `r14` and stopped there on a fault of the pre-route. With that fault
 mended, run `r15` routed in detail, but its router ended with 12 M7
 markers and `make check-rules` still found 588 pieces below M6 on 123 of
-the 379 trunk nets, longest 5.2 um (`runs/2026-12-22-r14.rst`).
+the 379 trunk nets, longest 5.2 um (`runs/2026-12-22-r14.rst`). Runs
+`r16` to `r19` wrote the pre-routed wires FIXED, held the cells on them in
+place and wrote again the wires that global routing dropped. Run `r19`,
+one `make signoff SIGNOFF_ARGS=--record` from the clock stage on
+`db40e99`, routed clean and passed `make check-rules` on its routed
+database, the first to do so, but its router had laid other nets' M6
+wires over three trunk nets without a marker, and sign-off ended
+`SIGNOFF FAIL` (routing, DRC, LVS shorts, parasitics of three trunk nets and two slew pins failed; setup and hold passed, hold by +1.03 ps) (`runs/2026-12-22-r16.rst`). The pre-route is off by
+default again, and run `r13` stays the release.
 
 ## Targets
 
@@ -69,7 +77,7 @@ the 379 trunk nets, longest 5.2 um (`runs/2026-12-22-r14.rst`).
 | 64-QAM rate | one smaller cell every cycle (requirements) | a 64-QAM point takes two cycles at 21 units (25 candidates); QPSK and 16-QAM one | interface document, Throughput |
 | size | about 50,000 placed cells, replaced by the measured 21-unit counts | 102,459 synthesized, 99,736 placed, 106,050 without fillers and taps after repair at global routing | `make units`, `make place-timing` and `make hold-report` on `r10`; see the plan |
 | hold buffers | fixed at their causes | 4,082 on the final database of `r13`: 4,046 from global routing and 36 from the ECO stage (3,758 in `r10` at global routing, 2,894 in `r7`, 17,534 in `r5`) | `make hold-report` on `r13`'s `6_final.odb` |
-| product rules on the routed database | no trunk wire below M6, padding, free reserved tracks | 3,883 pieces below M6 outside via stacks on all 379 trunk nets, longest 16.0 um (`r11` before the ECO: 3,866, longest 11.4 um; `r7`: 2,080, longest 89.8 um on M5); padding and reserved tracks pass | `make check-rules` on `r13`'s final database |
+| product rules on the routed database | no trunk wire below M6, padding, free reserved tracks | 3,883 pieces below M6 outside via stacks on all 379 trunk nets, longest 16.0 um (`r11` before the ECO: 3,866, longest 11.4 um; `r7`: 2,080, longest 89.8 um on M5; `r19` with the trunk pre-route: 0 on its routed database, but sign-off failed on that run); padding and reserved tracks pass | `make check-rules` on `r13`'s final database |
 | DRC, LVS, routing | clean | routing (router clean in iteration 5, ECO router clean in iteration 3), LVS and DRC pass (`r7`: `M6.W.3` and `M7.W.3` at the double-width trunk's ends) | sign-off run on `r13` |
 
 ## Release 1.0
@@ -97,8 +105,10 @@ What a chip team should know before using it:
   rule on trunk routing) and the size against the planned 50,000 cells.
 * The SS and FF SPEF of the hand-off are one extraction (the platform has
   one set of RC rules).
-* One `make signoff` from a clean checkout has not been run to its end; the
-  stages were run as listed above. A rebuild to the clock stage from an
+* One `make signoff` with the default settings has not been run to its
+  end; the stages of `r13` were run as listed above. Run `r19` ran
+  `make signoff` from the clock stage with the trunk pre-route on, and
+  failed sign-off (see the state above). A rebuild to the clock stage from an
   empty build folder (run `r14`) gave r11's clock-stage database byte for
   byte.
 
