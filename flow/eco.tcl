@@ -229,7 +229,6 @@ if {$misses == 0 || !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "
 }
 
 set block [ord::get_db_block]
-set before [eco_net_signatures $block]
 
 # The flow gives FILL_CELLS to the route stage only, so the fillers' masters
 # are taken from the database before they are removed (the first run of
@@ -246,110 +245,137 @@ if {[llength $fill_masters] == 0} {
   utl::error FLW 761 "The routed database holds no filler to take the masters from."
 }
 eco_say "filler masters: [join [lsort $fill_masters] {, }]"
-remove_fillers
-# Each cell's master before the repair, so that unchanged cells can be held
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-set split [eco_split_clock_leaves [eco_hot_clock_pins]]
-eco_say "clock leaves split: $split"
-repair_design_helper
-repair_timing_helper -setup
-# The stage's hold target (ECO_HOLD_MARGIN, above): the flow gives the stage no
-# HOLD_SLACK_MARGIN, so run r16's repair stopped at +0.1 ps and its routing
-# left -2.3 ps at FF.
-eco_say "hold repair target: $::eco_hold_margin ps"
-repair_timing_helper -hold -hold_margin $::eco_hold_margin
-# Unchanged cells are LOCKED while the new and resized ones are legalized,
-# so that no routed neighbour moves (in the first run, 412 um of moves left
-# M1 spacing markers that the router did not clear; the cause is not shown).
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-eco_say "legalized with [llength $locked] unchanged cells held in place"
-check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires and are routed again.
-set after [eco_net_signatures $block]
-set destroyed 0
-set changed {}
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set net [$block findNet $name]
-  lappend changed $name
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-eco_say "nets rerouted: $destroyed wires destroyed, [expr {[dict size $after] - [dict size $before]}] nets more than before"
-global_route -end_incremental
-# The incremental global router can drop the wires of pre-routed trunk nets
-# whose cells did not change (run r18, at global routing): those are written
-# again from their plans, all other nets are left to the router.
-if {[info exists ::env(TRUNK_PREROUTE)] && $::env(TRUNK_PREROUTE) eq "1"} {
-  set ::trunk_restore 1
-  set ::trunk_restore_skip $changed
-  source $::env(FLOW_DIR)/trunk_route.tcl
-  unset ::trunk_restore ::trunk_restore_skip
-  eco_say "trunk nets written again from their plans: [llength $::trunk_restored]"
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+set ::eco_route_args [list \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 -drc_report_iter_step 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-# DRT-1231 (a pin without an access point) stopped the router of the first
-# ECO, on a net that the ECO had not touched. The wires of the net on the
-# named pin are destroyed too and the router runs again, at most three
-# times; any other error stops the stage.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
-    break
+append_env_var ::eco_route_args dbProcessNode -db_process_node 1
+append_env_var ::eco_route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var ::eco_route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var ::eco_route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# One round of repair on the routed database: round 1 splits hot clock
+# leaves and repairs design rules, setup and hold; round 2 repairs design
+# rules only, on the parasitics that round 1's routing gave. Returns the
+# misses after the round's extraction.
+proc eco_round {round tag} {
+  global fill_masters
+  set block [ord::get_db_block]
+  set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco${round}_drc.rpt] $::eco_route_args]
+  set before [eco_net_signatures $block]
+  remove_fillers
+  # Each cell's master before the repair, so that unchanged cells can be held
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error $message
+  global_route -start_incremental
+  if {$round == 1} {
+    set split [eco_split_clock_leaves [eco_hot_clock_pins]]
+    eco_say "clock leaves split: $split"
+    repair_design_helper
+    repair_timing_helper -setup
+    # The stage's hold target (ECO_HOLD_MARGIN, above): the flow gives the stage no
+    # HOLD_SLACK_MARGIN, so run r16's repair stopped at +0.1 ps and its routing
+    # left -2.3 ps at FF.
+    eco_say "hold repair target: $::eco_hold_margin ps"
+    repair_timing_helper -hold -hold_margin $::eco_hold_margin
+  } else {
+    repair_design_helper
   }
-  set iterm [$block findITerm [string map {\\ ""} $pin_name]]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm $pin_name]
+  # Unchanged cells are LOCKED while the new and resized ones are legalized,
+  # so that no routed neighbour moves (in the first run, 412 um of moves left
+  # M1 spacing markers that the router did not clear; the cause is not shown).
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "DRT-1231 on $pin_name, whose net was not found: $message"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  eco_say "legalized with [llength $locked] unchanged cells held in place"
+  check_placement -verbose
+
+  # Nets whose pins changed or moved lose their wires and are routed again.
+  set after [eco_net_signatures $block]
+  set destroyed 0
+  set changed {}
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    lappend changed $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
-  eco_say "router attempt $attempt stopped on DRT-1231 at $pin_name: the wire of [$net getName] destroyed, routing again"
-}
-if {![design_is_routed]} {
-  utl::error FLW 760 "The ECO left unrouted nets."
+  eco_say "nets rerouted: $destroyed wires destroyed, [expr {[dict size $after] - [dict size $before]}] nets more than before"
+  global_route -end_incremental
+  # The incremental global router can drop the wires of pre-routed trunk nets
+  # whose cells did not change (run r18, at global routing): those are written
+  # again from their plans, all other nets are left to the router.
+  if {[info exists ::env(TRUNK_PREROUTE)] && $::env(TRUNK_PREROUTE) eq "1"} {
+    set ::trunk_restore 1
+    set ::trunk_restore_skip $changed
+    source $::env(FLOW_DIR)/trunk_route.tcl
+    unset ::trunk_restore ::trunk_restore_skip
+    eco_say "trunk nets written again from their plans: [llength $::trunk_restored]"
+  }
+
+  # DRT-1231 (a pin without an access point) stopped the router of the first
+  # ECO, on a net that the ECO had not touched. The wires of the net on the
+  # named pin are destroyed too and the router runs again, at most three
+  # times; any other error stops the stage.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      break
+    }
+    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm $pin_name]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 on $pin_name, whose net was not found: $message"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    eco_say "router attempt $attempt stopped on DRT-1231 at $pin_name: the wire of [$net getName] destroyed, routing again"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 760 "The ECO left unrouted nets."
+  }
+
+  filler_placement $fill_masters
+  check_placement
+  global_connect
+
+  eco_extract $tag
+  return [eco_misses $tag]
 }
 
-filler_placement $fill_masters
-check_placement
-global_connect
-
-eco_extract after
-set left [eco_misses after]
+set left [eco_round 1 after]
 eco_say "after the ECO: $left corner or limit misses remain"
+# Routing the hold buffers of round 1 can leave a slew or capacitance miss
+# (run r19: two pins, 372 ps against 320 ps, on a repeater net that the ECO
+# routed again); a second round repairs those on the extracted parasitics.
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$limits > 0} {
+  eco_say "second round for $limits slew and capacitance limit violations"
+  set left [eco_round 2 second]
+  eco_say "after the second round: $left corner or limit misses remain"
+}
 close $::eco_report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

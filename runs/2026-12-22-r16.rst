@@ -179,6 +179,17 @@ stage, the final report and the GDS at fourteen, alone on the machine.
   Setup and hold (``slack``, 36 items), clock checks, power, IR drop,
   equivalence, gate-level simulation and the rest passed.
 
+The project's own checks (``make project-checks``, part of ``make
+signoff``) on the same final database, netlist and sign-off's SPEF:
+``make scan-sim`` (16 chains), ``make xprop``, ``make check-rules``
+(``PRODUCT RULES PASS``, 0 pieces on 379 trunk nets), ``make check-vt``,
+``make check-floorplan``, ``make check-scan-inputs`` and ``make
+hold-report`` (4,092 hold buffers) passed; ``make clock-report`` failed
+at SS: ``clk skew 87.0 ps above 80 ps; clk insertion delay 364.7 ps above
+350 ps``, latest sink through ``clock_tap_151`` (FF passed, 269.8 ps). The
+pre-routed trunk of minimum-width strands is slower than r13's routed
+trunk (271.6 to 329.2 ps, 57.6 ps of skew at SS).
+
 What the failures show, read from the databases:
 
 * The shorts: a comparison of wire shapes on the final database (the
@@ -207,3 +218,8 @@ Changes after the run
   ROUTED wires, the form in which the router sees its conflicts with
   them. The plans kept in the database, the held cells and the region
   rule stay for the next attempt.
+
+* The ECO stage runs a second round of design-rule repair (repair_design on
+  the extracted parasitics, legalization with unchanged cells held, the
+  changed nets routed again) when slew or capacitance misses remain after
+  the first (run r20, below).
