@@ -245,6 +245,9 @@ if {[llength $fill_masters] == 0} {
   utl::error FLW 761 "The routed database holds no filler to take the masters from."
 }
 eco_say "filler masters: [join [lsort $fill_masters] {, }]"
+# The flow sources this script inside a procedure, so what the rounds share
+# is global (run r20's first form stopped on a local fill_masters).
+set ::eco_fill_masters $fill_masters
 
 set ::eco_route_args [list \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 -drc_report_iter_step 1]
@@ -258,7 +261,6 @@ append_env_var ::eco_route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # rules only, on the parasitics that round 1's routing gave. Returns the
 # misses after the round's extraction.
 proc eco_round {round tag} {
-  global fill_masters
   set block [ord::get_db_block]
   set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco${round}_drc.rpt] $::eco_route_args]
   set before [eco_net_signatures $block]
@@ -358,7 +360,7 @@ proc eco_round {round tag} {
     utl::error FLW 760 "The ECO left unrouted nets."
   }
 
-  filler_placement $fill_masters
+  filler_placement $::eco_fill_masters
   check_placement
   global_connect
 
