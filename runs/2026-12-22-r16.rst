@@ -223,3 +223,22 @@ Changes after the run
   the extracted parasitics, legalization with unchanged cells held, the
   changed nets routed again) when slew or capacitance misses remain after
   the first (run r20, below).
+
+Run r20: the ECO stage's second round, on r19's routed database
+----------------------------------------------------------------
+
+``make redo-final`` on r19's ``5_route.odb`` with the ECO stage of
+``ed4acfe`` stopped at filler placement after its first round's router,
+on a variable that the flow's procedure scope hid; ``304d500`` makes it
+global, and the stage was run again (``make redo-final``, fourteen
+threads). Its first round gave the same figures as r19's (459 hold
+buffers, 459 wires destroyed, hold +4.9 ps at FF and +15.4 ps at SS on the
+flow's extraction, 2 slew violations). The second round ran for the 2
+slew violations: repair_design on the extracted parasitics changed the
+pins of 4 nets and added 1 (``nets rerouted: 4 wires destroyed, 1 nets
+more than before``), with 104,096 unchanged cells held. Its router
+(the whole design, incremental) reported 28 violations after iteration
+0 and was stopped 6 min into iteration 1, before its end, to free the
+machine for CI before the session closed. So the second round is seen to
+start and to repair, but its routed result, the slew after it and its
+final report were not measured.

@@ -275,6 +275,17 @@ and holds the main figures of the last recorded whole run.
      - 102,459
      - 53.0%
 
+   * - r20
+     - ``82e07cc``, r19's routed database, ECO stage of ``304d500`` (second round)
+     - ECO stage, stopped in the second round's router
+     - ECO first round as r19 (hold +4.9 ps at FF, 2 slew pins)
+     - 0
+     - met
+     - 0 (global route)
+     - second round's router: 28 after iteration 0, then stopped
+     - 102,459
+     - 53.0%
+
 ``t2_demap_layout.png`` is written by ``make picture`` from the final
 database of run ``r13``. Cells are coloured by unit, the macros are labelled
 outlines, and the routed wires of the core clock's trunk, branches and taps
