@@ -50,7 +50,12 @@ one `make signoff SIGNOFF_ARGS=--record` from the clock stage on
 database, the first to do so, but its router had laid other nets' M6
 wires over three trunk nets without a marker, and sign-off ended
 `SIGNOFF FAIL` (routing, DRC, LVS shorts, parasitics of three trunk nets and two slew pins failed; setup and hold passed, hold by +1.03 ps) (`runs/2026-12-22-r16.rst`). The pre-route is off by
-default again, and run `r13` stays the release.
+default again, and run `r13` stays the release. Since `c1409ba` the ECO
+stage repairs hold to 8 ps (`ECO_HOLD_MARGIN`; run `r19`: +4.9 ps at FF on
+the flow's extraction, +1.03 ps at sign-off), and since `304d500` it runs
+a second round of design-rule repair when slew or capacitance misses
+remain; run `r20` started that round but was stopped in its router, so
+neither has been through a whole run with the default flow.
 
 ## Targets
 
