@@ -239,6 +239,6 @@ pins of 4 nets and added 1 (``nets rerouted: 4 wires destroyed, 1 nets
 more than before``), with 104,096 unchanged cells held. Its router
 (the whole design, incremental) reported 28 violations after iteration
 0 and was stopped 6 min into iteration 1, before its end, to free the
-machine for CI before the session closed. So the second round is seen to
+machine for CI. So the second round is seen to
 start and to repair, but its routed result, the slew after it and its
 final report were not measured.
