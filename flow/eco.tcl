@@ -257,9 +257,9 @@ append_env_var ::eco_route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var ::eco_route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # One round of repair on the routed database: round 1 splits hot clock
-# leaves and repairs design rules, setup and hold; round 2 repairs design
-# rules only, on the parasitics that round 1's routing gave. Returns the
-# misses after the round's extraction.
+# leaves, and each round repairs design rules, setup and hold on the
+# parasitics extracted before it (round 2 on those that round 1's routing
+# gave). Returns the misses after the round's extraction.
 proc eco_round {round tag} {
   set block [ord::get_db_block]
   set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco${round}_drc.rpt] $::eco_route_args]
@@ -274,16 +274,14 @@ proc eco_round {round tag} {
   if {$round == 1} {
     set split [eco_split_clock_leaves [eco_hot_clock_pins]]
     eco_say "clock leaves split: $split"
-    repair_design_helper
-    repair_timing_helper -setup
-    # The stage's hold target (ECO_HOLD_MARGIN, above): the flow gives the stage no
-    # HOLD_SLACK_MARGIN, so run r16's repair stopped at +0.1 ps and its routing
-    # left -2.3 ps at FF.
-    eco_say "hold repair target: $::eco_hold_margin ps"
-    repair_timing_helper -hold -hold_margin $::eco_hold_margin
-  } else {
-    repair_design_helper
   }
+  repair_design_helper
+  repair_timing_helper -setup
+  # The stage's hold target (ECO_HOLD_MARGIN, above): the flow gives the stage no
+  # HOLD_SLACK_MARGIN, so run r16's repair stopped at +0.1 ps and its routing
+  # left -2.3 ps at FF.
+  eco_say "hold repair target: $::eco_hold_margin ps"
+  repair_timing_helper -hold -hold_margin $::eco_hold_margin
   # Unchanged cells are LOCKED while the new and resized ones are legalized,
   # so that no routed neighbour moves (in the first run, 412 um of moves left
   # M1 spacing markers that the router did not clear; the cause is not shown).
@@ -370,12 +368,15 @@ proc eco_round {round tag} {
 
 set left [eco_round 1 after]
 eco_say "after the ECO: $left corner or limit misses remain"
-# Routing the hold buffers of round 1 can leave a slew or capacitance miss
-# (run r19: two pins, 372 ps against 320 ps, on a repeater net that the ECO
-# routed again); a second round repairs those on the extracted parasitics.
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$limits > 0} {
-  eco_say "second round for $limits slew and capacitance limit violations"
+# Routing the hold buffers of round 1 can leave a miss that its repair did
+# not see: a slew or capacitance miss (run r19: two pins, 372 ps against
+# 320 ps, on a repeater net that the ECO routed again), or hold below the
+# target (run r21: -1.1 ps at FF at one endpoint that the repair had timed
+# at +12.1 ps: the ECO routed the launching flop's output net again, its
+# load fell from 6.84 to 3.72 fF and the path's delay by 13 ps). A second
+# round repairs those on the parasitics extracted after round 1.
+if {$left > 0} {
+  eco_say "second round for $left corner or limit misses"
   set left [eco_round 2 second]
   eco_say "after the second round: $left corner or limit misses remain"
 }
