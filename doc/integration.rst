@@ -33,7 +33,7 @@ port       period    notes
 =========  ========  =======================================================
 
 Insertion delay from the pin to the register and SRAM clock pins, and skew
-among them, on run r13's final database with the sign-off run's extraction
+among them, on run r22's final database (release 1.1) with the sign-off run's extraction
 (``make clock-report`` with ``CLOCK_SPEF_DIR`` set to its parasitics, one
 corner a session, propagated clocks):
 
@@ -147,13 +147,16 @@ The IR-drop budget of 2% per rail is the block's own share. The static
 analysis adds 3.0 mW for each 2048x39 macro and 1.0 mW for each 256x64
 macro, because their views carry no power data.
 
-On run r13's final database the sign-off run gave 105.6 mW at the
-workload's activity (the top-level bench's workload run, 100.8 us of
+On run r22's final database (release 1.1) the sign-off run gave 105.6 mW
+at the workload's activity (the top-level bench's workload run, 100.8 us of
 activity without cell delays, so without glitch power): 56.3 mW in the ten
-SRAM macros, from their Liberty views and the figures above,
-16.8 mW in the clock network, 12.4 mW in sequential and 20.1 mW in
-combinational cells, 1.7 mW of leakage. The static IR drop was 1.19% (8.3
-mV), with ideal supplies at the block's M9 pins.
+SRAM macros, from their Liberty views and the figures above, and 1.7 mW of
+leakage. On run r13's final database, with the same routing, the same run
+gave 105.6 mW as well, split into 56.3 mW in the macros, 16.8 mW in the
+clock network, 12.4 mW in sequential and 20.1 mW in combinational cells;
+that split was not taken again for run r22. The static IR drop on run r22
+was 1.19% on VSS (8.3 mV) and 1.17% on VDD, with ideal supplies at the
+block's M9 pins.
 
 Hand-off views
 --------------
@@ -164,8 +167,9 @@ the GDS and SPEF beside it by ``make handoff``, which puts them in
 ``HANDOFF_DIR`` another folder. The target reads each view back and fails
 when a view is missing or does not read back. On run r7's database it took
 13 minutes on four threads and needed 3 GB; on run r11's, 24 minutes on four
-threads beside a sign-off run, and on run r13's, the release, 22 minutes
-on four threads beside a sign-off run.
+threads beside a sign-off run, on run r13's (release 1.0) 22 minutes and
+on run r22's (release 1.1) 15 minutes, both on four threads beside a
+sign-off run.
 
 ======================  ====================================================  =================================================
 file                    contents                                              read back
@@ -255,11 +259,13 @@ r7). And ``report_lib_cell`` crashes on the clock tree path arcs, which have
 no related pin, in OpenSTA 3.1 and in OpenROAD alike, so the target lists
 the arcs with a loop of its own.
 
-Hold inside the block has little room. The release's sign-off run (run r13)
-met hold by +0.34 ps at FF, on a scan link from
-``u_demap/g_unit[19].u_distance_unit/member[12]`` to the SI pin of
-``u_demap/g_unit[20].u_distance_unit/member[13]``, and by +5.1 ps at TT and
-+5.3 ps at SS. A model keeps no internal path, so these margins are seen
+Hold inside the block has little room. Release 1.1's sign-off run (run
+r22) met hold by +6.2 ps at FF, from the port ``scan_in[3]`` to the SI pin
+of ``u_cmd_ctrl/g_entry[26].entry_scale[6]``, and by +15.0 ps at TT and
++16.5 ps at SS (from ``scan_in[14]``); its ECO stage repairs hold to 8 ps on
+its own extraction. Release 1.0's (run r13) met hold by +0.34 ps at FF, on
+a scan link from ``u_demap/g_unit[19].u_distance_unit/member[12]`` to the SI
+pin of ``u_demap/g_unit[20].u_distance_unit/member[13]``. A model keeps no internal path, so these margins are seen
 only when the chip times the block flat with its netlist and SPEF; any
 change at the chip that moves the block's clock edges apart (supply drop,
 coupling from wiring over the block) comes straight off them.

@@ -890,3 +890,19 @@ routes again, up to three times, with the net of a pin named by
 hold buffers and its router ended clean in 1 h 05 min (run r11 record).
 The repair is now the flow's default; ``ECO_REPAIR=0`` reports the misses
 and passes the routed database on unchanged.
+
+The stage's hold target is its own, ``ECO_HOLD_MARGIN`` = 8 ps on its
+extraction, since the flow gives the finish stage no hold margin. A miss
+counts when setup is negative, hold is under that target, or a slew,
+capacitance or clock-pin limit is broken. Routing the repair's buffers
+changes nets that the repair timed without the parasitics of their new
+routes: on run r21's routed database the first round ended at +8.03 ps at
+FF by its own timing, and after its routing one endpoint had -1.1 ps, on a
+path that the repair had not touched (+12.1 ps before), whose launching net
+the stage had routed again (6.84 to 3.72 fF, 13 ps less delay). So when the
+first round leaves a miss, a second round repairs design rules, setup and
+hold again on the parasitics extracted after the first, and is routed and
+extracted in the same way. On run r22 (the same routed database) the second
+round inserted 3 hold buffers, ended at +8.0 ps at FF on the stage's
+extraction with no miss left, and sign-off read +6.2 ps (records of runs
+r21 and r22).

@@ -286,7 +286,29 @@ and holds the main figures of the last recorded whole run.
      - 102,459
      - 53.0%
 
+   * - r21
+     - ``82e07cc``, ``8870ca9``, ``make signoff`` with the default settings from the clock stage (r11's bytes)
+     - ECO stage, stopped in the final report: hold -1.1 ps at FF after the ECO's one round
+     - +7.63 ps after repair at global routing (r11's figures); ECO: setup +9.1 ps at SS
+     - 0
+     - met
+     - 0 (global route)
+     - router clean in iteration 5 (37,183, 6,174, 4,611, 197, 5, 0), 1 h 02 min; ECO router clean in iteration 3 (349, 38, 27, 0)
+     - 102,459
+     - 53.0%
+
+   * - r22
+     - ``82e07cc``, ``3722ecc`` (ECO second round for any miss), ``make signoff`` on r21's routed database
+     - GDS, ``SIGNOFF PASS`` (28 checks), hand-off views; ``make signoff`` fails on ``make check-rules`` (3,883 pieces); release 1.1
+     - sign-off: setup +9.1 ps at SS, hold +6.2 ps at FF, +15.0 ps at TT, +16.5 ps at SS
+     - 0
+     - met
+     - 0 (global route)
+     - ECO round 1 as r21, round 2 (3 hold buffers) router clean in iteration 3 (36, 2, 4, 0); sign-off routing, DRC and LVS pass
+     - 102,459
+     - 53.0%
+
 ``t2_demap_layout.png`` is written by ``make picture`` from the final
-database of run ``r13``. Cells are coloured by unit, the macros are labelled
+database of run ``r22``. Cells are coloured by unit, the macros are labelled
 outlines, and the routed wires of the core clock's trunk, branches and taps
 are drawn in red, the wider the more registers a net feeds.
