@@ -1,10 +1,11 @@
 Runs r21 and r22: ``make signoff`` with the default settings
 ============================================================
 
-These are the first runs of ``make signoff SIGNOFF_ARGS=--record`` with the
-flow's default settings (``TRUNK_PREROUTE=0``) from the clock stage to the
-end: RTL ``82e07cc``, 21 distance units, eight threads to global routing
-and fourteen after it, alone on the machine.
+These runs take the flow's default settings (``TRUNK_PREROUTE=0``)
+through ``make signoff SIGNOFF_ARGS=--record`` from the clock stage, the
+first to do so: r21 to the ECO stage, r22 from r21's routed database to
+the end. RTL ``82e07cc``, 21 distance units, eight threads to global
+routing and fourteen after it, alone on the machine.
 
 Start
 -----
@@ -60,8 +61,8 @@ round, and on the routed database with the SPEF before it:
 * after the round, one endpoint is under the target,
   ``u_demap/g_unit[16].u_distance_unit/distance[5]$_DFF_P_/D`` at
   -1.05 ps; the next four are at +7.61 to +7.98 ps, the repair's target;
-* before the round, the same path had +12.09 ps, so the repair did not
-  touch it. Its launching flop's output net (``sum[5]``, ``QN``, fanout 2)
+* before the round, the same path had +12.09 ps, above the target, so
+  the repair did not select it. Its launching flop's output net (``sum[5]``, ``QN``, fanout 2)
   carried 6.84 fF before and 3.72 fF after: the ECO routed that net again,
   the flop's delay fell from 43.3 to 36.4 ps and the following inverter's
   from 29.5 to 25.8 ps; the capture clock (254.8 ps) did not change.
