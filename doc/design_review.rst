@@ -227,9 +227,9 @@ placement at 21 units.
        which holds no wires yet, counts 199 trunk nets of 1,183 clock nets,
        against 1,703 in run r5. Clock slew at TT is not yet measured.
    * - DR18
-     - The die-area ceiling of 86,500 um2 is the 27-unit die. The 21-unit
-       outline at 52% is about 83,400 um2, so a die at the ceiling starts
-       near 50%, which the floorplan check's 50% to 68% window accepts.
+     - The die-area ceiling of 83,200 um2 is the 21-unit outline at 52%
+       with one row and one site of snapping, so a die that starts well
+       below 52% to gain routing room exceeds it.
      - medium
      - ``make check-floorplan`` holds the starting utilization (synthesized
        cells and macros over the core, on the floorplan database) to 52%

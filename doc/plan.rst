@@ -709,7 +709,7 @@ The flow runs from north to south, and the clock reach shapes the corners.
 The outline comes from the synthesized area at 52% utilization and 1.2:1.
 At 21 distance units the synthesis has 13,410 um2 of cells and 28,500 um2 of
 macros, so the core is 311.0 x 259.2 um and the die 315.3 x 263.5 um
-(83,089 um2, against the ceiling of 86,500 um2), with a margin of eight rows
+(83,089 um2, against the ceiling of 83,200 um2), with a margin of eight rows
 all round.
 
 * North band, 60.2 um high: the fill side in its west part (the crossing

@@ -68,7 +68,7 @@ signoff` from an empty build folder to the end has not been run. Run `r13`
 | skew, insertion delay | 80 ps, 350 ps | extracted: clk 271.6 to 329.2 ps with 57.6 ps of skew at SS, 196.9 to 245.7 ps with 48.8 ps at FF, as on `r13` (`r7`: 70.7 ps at SS) | `make clock-report` on `r22`'s final database with sign-off's SPEF |
 | SLVT share | at most 32% | 16.7% at placement, 17.7% of 106,504 cells on the final database | `make check-vt` on `r10`'s placement and `r22`'s final database |
 | outline | 1.2:1 at 52% | core 311.0 x 259.2 um (1.20:1), die 83,089 um2; starting utilization 51.99%, 53.0% after detailed placement | `r10`: `make check-floorplan` |
-| die area | at most 86,500 um2 | 83,089 um2 | `r10` floorplan |
+| die area | at most 83,200 um2 | 83,089 um2 | `r10` floorplan |
 | pin sides, macro orientation | AXI north, command west, LLR east | pass | `r10`: `make check-floorplan` |
 | IR drop | 2% per rail | 1.19% (8.3 mV) on VSS, 1.17% on VDD, static | sign-off run on `r22` |
 | power | at the workload's activity | 105.6 mW, 56.3 mW of it in the SRAM macros | sign-off run on `r22` |
