@@ -66,9 +66,9 @@ reset         what it does alone
               flag, a draining block is unaffected, and queued blocks fetch again.
 ============  ===========================================================================
 
-A reset pulse of one period of its own clock is always taken, and both
+A reset pulse of two periods of its own clock is always taken, and both
 domains have left reset at most 25 ns after the pin rises. ``aresetn`` must
-hold two rising ``aclk`` edges for the AXI port to keep ``arvalid`` low all
+hold three rising ``aclk`` edges for the AXI port to keep ``arvalid`` low all
 through the reset. The interface document (Resets) gives the exact rules.
 
 In scan shift mode both clocks run at 5.0 ns with ``scan_en`` high. The
@@ -150,9 +150,9 @@ macro, because their views carry no power data.
 On run r22's final database (release 1.1) the sign-off run gave 105.6 mW
 at the workload's activity (the top-level bench's workload run, 100.8 us of
 activity without cell delays, so without glitch power): 56.3 mW in the ten
-SRAM macros, from their Liberty views and the figures above, and 1.7 mW of
-leakage. On run r13's final database, with the same routing, the same run
-gave 105.6 mW as well, split into 56.3 mW in the macros, 16.8 mW in the
+SRAM macros, an estimate from their typical-only Liberty views and the
+figures above, and 1.7 mW of leakage. On run r13's final database, with
+the same routing, the same run gave 105.6 mW as well, split into 56.3 mW in the macros, 16.8 mW in the
 clock network, 12.4 mW in sequential and 20.1 mW in combinational cells;
 that split was not taken again for run r22. The static IR drop on run r22
 was 1.19% on VSS (8.3 mV) and 1.17% on VDD, with ideal supplies at the
@@ -263,7 +263,10 @@ Hold inside the block has little room. Release 1.1's sign-off run (run
 r22) met hold by +6.2 ps at FF, from the port ``scan_in[3]`` to the SI pin
 of ``u_cmd_ctrl/g_entry[26].entry_scale[6]``, and by +15.0 ps at TT and
 +16.5 ps at SS (from ``scan_in[14]``); its ECO stage repairs hold to 8 ps on
-its own extraction. Release 1.0's (run r13) met hold by +0.34 ps at FF, on
+its own extraction. On paths that start or end at an SRAM macro these
+margins are estimates: the macros' Liberty views hold one typical condition
+(0.7 V, 25 C) with a flat clock-to-output, and a 10% derate stands in for the
+SS and FF corners. Release 1.0's (run r13) met hold by +0.34 ps at FF, on
 a scan link from ``u_demap/g_unit[19].u_distance_unit/member[12]`` to the SI
 pin of ``u_demap/g_unit[20].u_distance_unit/member[13]``. A model keeps no internal path, so these margins are seen
 only when the chip times the block flat with its netlist and SPEF; any

@@ -88,8 +88,11 @@ larger shift the block keeps its length and tags, but its LLRs are not
 defined.
 
 A descriptor enters a queue of four entries and takes a copy of its channel's
-table entry when it is accepted. A configuration packet therefore acts on
-later descriptors only, never on a block that is queued, filling or draining.
+table entry when it is accepted. A block holds its entry from acceptance
+until its fill has ended, or, for a block of one error beat, until its drain
+starts. The draining block and beats in the LLR FIFO hold none. A
+configuration packet therefore acts on later descriptors only, never on a
+block that is queued, filling or draining.
 ``cmd_ready`` comes from a register, so it cannot look at the word on the
 port. It is high while the queue has room and low while the queue is full or
 the core side is in reset. A configuration packet or ignored word that meets
@@ -157,9 +160,9 @@ AXI read policy
   returned).
 * ``m_axi_rready`` is low only while the 16-beat crossing FIFO is full. The
   data channel is therefore held only when the banks fall behind.
-* While one block drains, requests for the next queued block are limited to
-  its first 16 beats, so the data channel is never held for a whole drain.
-  The rest follow once that block's fill starts.
+* Requests for a queued block start once the last burst of the block before
+  it has been requested, and are limited to its first 16 beats until its own
+  fill starts, so the data channel is never held for a whole drain.
 * There is no ID. Data is expected in request order.
 * ``m_axi_arvalid`` and ``m_axi_rready`` are forced low while ``aresetn`` is
   low, with no clock edge needed, and stay low while the fabric side is in
@@ -278,8 +281,10 @@ bits       name    meaning
 [15]       error   set on every beat of a block with an error (below)
 =========  ======  ===================================================
 
-A block has an error when any of its beats had a nonzero ``rresp``, when its
-channel is unconfigured or above 27, or when it was cut by a fabric reset.
+A block has an error when a beat that its fill took had a nonzero ``rresp``
+(a beat that a fabric reset dropped counts only by the response to its new
+request), when its channel is unconfigured or above 27, or when it was cut by
+a fabric reset.
 A bank parity error found while the block drains sets the flag from the beat
 that holds the LLRs of the point of the first drained cell whose bank word
 fails parity, to the end of the block. In gather order that cell can be the
@@ -311,7 +316,10 @@ A read and a write on one LLR macro
 
 Fill against drain
   The next block's fill starts only after the drain has read the last word of
-  the block before, so no bank word is overwritten before it is read.
+  the block before, so no bank word is overwritten before it is read. A block
+  closed as erased reads no bank word, so the next block's fill starts, and
+  the rest of its beats are requested, as soon as the erased block's drain
+  begins.
 
 Resets
 ------
@@ -326,36 +334,46 @@ request and seen it end. A pulse that is caught in its own domain therefore
 always reaches both sides of both crossing FIFOs, however short it is, and the
 other domain's copy ends before the catching domain leaves reset. A pulse that
 contains no rising edge of its own clock may be missed, and is then ignored by
-both domains. A pulse of at least one period of its own clock (0.943 ns for
-``rst_n``, 1.25 ns for ``aresetn``) is always taken. Both domains have left
+both domains. A pulse of at least two periods of its own clock (1.886 ns for
+``rst_n``, 2.5 ns for ``aresetn``) is always taken. Both domains have left
 reset at most 25 ns after the pin rises. Flip-flops are reset synchronously.
 
 ``rst_n`` alone
   The core side empties the command queue, clears the configuration table to
   unconfigured, drops the block in progress and empties the LLR FIFO.
-  ``cmd_ready`` and ``llr_valid`` are low from two ``clk`` edges after
-  ``rst_n`` falls until the core side leaves reset. The fabric side
+  ``cmd_ready`` and ``llr_valid`` are low from the second or third ``clk``
+  edge after ``rst_n`` falls until the core side leaves reset. The fabric side
   keeps ``m_axi_rready`` high for the beats of its outstanding bursts, drops
   them, and issues no new burst until both resets have ended and every
-  outstanding burst has returned.
+  outstanding burst has returned. The fabric side sees the reset at most
+  9 ns after the pin falls at the rated clocks: three ``clk`` and three
+  ``aclk`` periods (6.6 ns) through the capture, the request flop and the
+  synchronizer into ``aclk``, plus the pin's input path and the crossing,
+  each constrained to one ``clk`` period. Until then it can still issue
+  bursts that the core side requested before the reset, and their beats are
+  taken and dropped with those of the outstanding bursts.
 
 ``aresetn`` alone
   ``m_axi_arvalid`` and ``m_axi_rready`` go low at once and are low while
-  the pin is low. The fabric side is in reset from the second rising
-  ``aclk`` edge after the pin falls until the handshake ends, and both
-  outputs are low for all of that time. A pulse that holds two rising
+  the pin is low. The fabric side is in reset from the second or third
+  rising ``aclk`` edge after the pin falls until the handshake ends, and both
+  outputs are low for all of that time. A pulse that holds three rising
   ``aclk`` edges therefore keeps them low from its fall to the end of the
-  fabric reset. After a pulse with one rising edge they can follow the
-  fabric side from the rise of the pin until that second edge. AXI wants
-  ``arvalid`` low all through a reset, so ``aresetn`` must hold two rising
+  fabric reset. After a shorter pulse they can follow the fabric side from
+  the rise of the pin until the fabric side's reset begins. AXI wants
+  ``arvalid`` low all through a reset, so ``aresetn`` must hold three rising
   ``aclk`` edges for the port to keep the AXI rules. Bursts in flight are
-  forgotten. On the core side, a block whose fill had not finished is closed
-  as erased: it leaves as N_cells x m zero LLRs with the error flag on every
-  beat. A block that was draining is unaffected and leaves unchanged. Queued
-  blocks keep their place and fetch their cells from the start once both
-  resets have ended. This holds for the block after a draining one too: the
-  beats that were requested for it during the drain, whether still in flight
-  or already in the crossing FIFO, are dropped and requested again.
+  forgotten. The core side acts on the reset at most 9 ns after the pin
+  falls at the rated clocks, by the same count with the clocks exchanged.
+  Then a block whose fill had not finished is closed as erased: it leaves as
+  N_cells x m zero LLRs with the error flag on every beat. This holds too
+  for a descriptor accepted after the pin fell whose fill started before the
+  core side acted on the reset. A block that was draining is unaffected and
+  leaves unchanged. Queued blocks keep their place and fetch their cells from
+  the start once both resets have ended. This holds for the block after a
+  draining one too: the beats that were requested for it during the drain,
+  whether still in flight or already in the crossing FIFO, are dropped and
+  requested again.
 
 Both crossing FIFOs are held empty on both sides while either reset is seen.
 A command word offered in the first cycle after a reset ends is held until
@@ -365,9 +383,13 @@ Throughput
 ----------
 
 With a block resident, the demapper takes a point in one cycle for every
-21 candidates of its window, its 21 distance units. A 256-QAM point (81
-candidates) takes four cycles, a 64-QAM point with both halves live (25
-candidates, 24 with one half erased) two cycles, and a QPSK or 16-QAM point
-or an erased point one cycle. Back-to-back 64K 256-QAM blocks, with the AXI
-slave answering 150 ns after each request, run at no less than 222 cells per
-thousand ``clk`` cycles (235 Mcells/s at 1.06 GHz). The testbench prints this figure as ``FIGURE qam256_cells_per_kcycle``.
+``NUM_DU`` candidates of its window, one for each distance unit, rounded up
+(``NUM_DU`` is 21 to 27, and 21 in the release). With 21 units a 256-QAM
+point (81 candidates) takes four cycles, a 64-QAM point with both halves
+live (25 candidates, 24 with one half erased) two cycles, and a QPSK or
+16-QAM point or an erased point one cycle. Back-to-back 64K 256-QAM blocks,
+with the AXI slave answering 150 ns after each request, run at no less than
+222 cells per thousand ``clk`` cycles with 21 units (235 Mcells/s at
+1.06 GHz) and 280 with 27 units, where a 256-QAM point takes three cycles
+and a 64-QAM point one. The testbench prints this figure as
+``FIGURE qam256_cells_per_kcycle``.

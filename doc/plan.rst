@@ -19,8 +19,8 @@ a time, and are written into the banks. In the drain phase the banks are read
 back, cells are paired into points, and the points are demapped and packed
 into LLR beats. The phases of one block never overlap. The next block's fill
 starts as soon as the drain has read the last word, and its first 16 beats
-are already requested during the drain, so the DRAM latency is hidden behind
-it.
+are requested as soon as the block before has requested its last burst, so
+the DRAM latency is hidden behind the drain.
 
 The channel's ``order`` bit decides where the permutation is applied. In
 scatter order the fill writes cell k at address L_r(k) and the drain reads
@@ -134,10 +134,9 @@ gives three cells in four cycles, which the fill bench shows. With four,
 gather blocks of 8,100, 10,800 and 16,200 cells leave the drain in exactly
 N_cells cycles when the output is always ready. The demapper is therefore
 kept busy for QPSK to 64-QAM, and a 256-QAM block runs at the demapper's
-pace of one point every three cycles. Scatter order keeps its timing and its
-296 cells per 1,000 cycles. The fill bench checks the gather path from the
-fill to the points, and the top-level testbench has no run in gather order
-yet.
+pace (four cycles a point at 21 units, see Throughput below). Scatter order
+keeps its timing. The fill bench checks the gather path from the fill to the
+points, and the top-level testbench runs gather order in ``test=gather``.
 
 A gather word that comes from the other bank of its pair than the buffer
 place it goes to is swapped in after the pair select. The swap costs about

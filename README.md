@@ -16,9 +16,13 @@ level in ASAP7 with a 1.06 GHz core clock and an 800 MHz fabric clock.
 SIGNOFF_ARGS=--record` on `3722ecc` ended `SIGNOFF PASS` with 28 checks
 passed (`runs/signoff.csv`, `runs/2026-12-23-r21.rst`). Setup and hold
 are met in every mode and corner, setup by +9.1 ps at SS and hold by
-+6.2 ps at FF, +15.0 ps at TT and +16.5 ps at SS. Routing, DRC, LVS, slew
-and capacitance, clock slew (41.0 ps at TT at worst), clock skew, IR drop
-(1.19%), power (105.6 mW), equivalence and gate-level simulation pass.
++6.2 ps at FF, +15.0 ps at TT and +16.5 ps at SS. On paths that start or
+end at an SRAM macro these margins are estimates, and so is the macros'
+power: the platform's SRAM Liberty views hold one typical condition (0.7 V,
+25 C) with a flat clock-to-output, and a 10% derate stands in for SS and FF.
+Routing, DRC, LVS, slew and capacitance, clock slew (41.0 ps at TT at
+worst), clock skew, IR drop (1.19%), power (105.6 mW, 56.3 mW of it an
+estimate for the macros), equivalence and gate-level simulation pass.
 The RTL is frozen at `82e07cc` with 21 distance units, the count within
 21 to 27 that comes nearest the planned size after the 27-unit block
 synthesized to 116,632 cells.
@@ -55,9 +59,9 @@ signoff` from an empty build folder to the end has not been run. Run `r13`
 
 | target | requirement | measured | from |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | +19.0 ps at placement (ideal clocks); +7.63 ps after repair at global routing; +9.1 ps at sign-off | `r10`: `make place-timing`; `r11` and `r21`: global-route report; `r22`: sign-off run |
+| core clock, setup at SS with 5% OCV | 0.943 ns, WNS within 5% (-47.1 ps) at placement | +19.0 ps at placement (ideal clocks); +7.63 ps after repair at global routing; +9.1 ps at sign-off (an estimate on paths at the SRAM macros) | `r10`: `make place-timing`; `r11` and `r21`: global-route report; `r22`: sign-off run |
 | fabric clock, setup at SS | 1.25 ns | met, worst +310.6 ps at placement | `r10`: `make place-timing`, ideal clocks |
-| setup and hold, sign-off | met at every corner | met in every mode and corner: setup +9.1 ps at SS; hold +16.5 ps at SS, +15.0 ps at TT, +6.2 ps at FF (`r13`: +0.34 ps at FF; `r21` before the ECO repair: hold -16.4 ps at SS, -15.8 ps at FF on the flow's extraction) | sign-off run on `r22` (`runs/signoff.csv`) |
+| setup and hold, sign-off | met at every corner | met in every mode and corner: setup +9.1 ps at SS; hold +16.5 ps at SS, +15.0 ps at TT, +6.2 ps at FF; estimates on paths that start or end at an SRAM macro, whose views are typical only (`r13`: +0.34 ps at FF; `r21` before the ECO repair: hold -16.4 ps at SS, -15.8 ps at FF on the flow's extraction) | sign-off run on `r22` (`runs/signoff.csv`) |
 | slew, capacitance, clock slew | 320 ps, Liberty limits; 60 ps clock slew at TT | slew and capacitance pass (worst 268.1 ps at FF); clock slew at most 41.0 ps at TT (`r7`: 87.6 ps) | sign-off run on `r22` |
 | uncertainty, port budgets, derates | 28/38 ps setup, 8 ps hold; 425/470/500 ps; 5% and 10% on SRAMs | in the SDC; `signoff --early` sdc, constrained and exceptions pass | CI on `7eab3e5` |
 | modes | func and 200 MHz shift | both in one SDC, both timed by the sign-off run on `r22`; in func the scan inputs are bounded by one shift period, with a proof (`make check-scan-inputs`) | sign-off run on `r22` |
@@ -71,7 +75,7 @@ signoff` from an empty build folder to the end has not been run. Run `r13`
 | die area | at most 83,200 um2 | 83,089 um2 | `r10` floorplan |
 | pin sides, macro orientation | AXI north, command west, LLR east | pass | `r10`: `make check-floorplan` |
 | IR drop | 2% per rail | 1.19% (8.3 mV) on VSS, 1.17% on VDD, static | sign-off run on `r22` |
-| power | at the workload's activity | 105.6 mW, 56.3 mW of it in the SRAM macros | sign-off run on `r22` |
+| power | at the workload's activity | 105.6 mW, 56.3 mW of it in the SRAM macros, an estimate from their typical-only views | sign-off run on `r22` |
 | throughput | 222 256-QAM cells per 1,000 cycles | 228 | bench run `test=workload` at 21 units (sign-off run on `r22`) |
 | 64-QAM rate | one smaller cell every cycle (requirements) | a 64-QAM point takes two cycles at 21 units (25 candidates); QPSK and 16-QAM one | interface document, Throughput |
 | size | about 50,000 placed cells, replaced by the measured 21-unit counts | 102,459 synthesized, 99,736 placed, 106,050 without fillers and taps after repair at global routing | `make units`, `make place-timing` and `make hold-report` on `r10`; see the plan |
@@ -99,9 +103,12 @@ What a chip team should know before using it:
 
 * Hold at FF is met by +6.2 ps, at the scan input `scan_in[3]` into
   `u_cmd_ctrl/g_entry[26].entry_scale[6]`, and by +15.0 ps at TT and
-  +16.5 ps at SS. Hold inside a top's flat timing may read worse than the
-  block alone, so the chip should time hold flat with this block's netlist
-  and SPEF, not only with its timing model.
+  +16.5 ps at SS. Setup is met by +9.1 ps at SS. On paths that start or end
+  at an SRAM macro these margins are estimates, and the macros' 56.3 mW is
+  one too, because the SRAM views hold only the typical condition. Hold
+  inside a top's flat timing may read worse than the block alone, so the
+  chip should time hold flat with this block's netlist and SPEF, not only
+  with its timing model.
 * The block is not signed off against the product rule on trunk routing
   (trunk wires below M6), and its size is above the planned 50,000 cells;
   both are in `signoff/pending`.
