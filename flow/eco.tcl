@@ -305,6 +305,11 @@ proc eco_round {round tag} {
   set after [eco_net_signatures $block]
   set destroyed 0
   set changed {}
+  # Changed nets that held no wire: new nets, and any old one whose wire was
+  # already gone (run r22's second round counted 0 wires destroyed for three
+  # hold buffers, and the log did not say which nets had changed).
+  set unwired_old {}
+  set new_nets 0
   dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
       continue
@@ -315,9 +320,14 @@ proc eco_round {round tag} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
+    } elseif {[dict exists $before $name]} {
+      lappend unwired_old $name
+    } else {
+      incr new_nets
     }
   }
   eco_say "nets rerouted: $destroyed wires destroyed, [expr {[dict size $after] - [dict size $before]}] nets more than before"
+  eco_say "changed nets: [llength $changed], $new_nets of them new, [llength $unwired_old] old ones without a wire: [lrange $unwired_old 0 19]"
   global_route -end_incremental
   # The incremental global router can drop the wires of pre-routed trunk nets
   # whose cells did not change (run r18, at global routing): those are written
