@@ -308,6 +308,17 @@ and holds the main figures of the last recorded whole run.
      - 102,459
      - 53.0%
 
+   * - r23
+     - ``82e07cc``, ``9e0e6ca`` (ECO stage of ``e0d5983``, report lines only), ``make signoff`` from an empty build folder
+     - ECO stage round 2, stopped in its routing; clock stage and routed database the same bytes as r21's, ECO round 1 as r21 and r22
+     - +7.63 ps after repair at global routing; ECO round 1: hold -1.1 ps at FF
+     - 0
+     - met
+     - 0 (global route)
+     - router clean in iteration 5 (37,183, 6,174, 4,611, 197, 5, 0), 1 h 43 min; ECO round 1 router 349, 38, 27, 0
+     - 102,459
+     - 53.0%
+
 ``t2_demap_layout.png`` is written by ``make picture`` from the final
 database of run ``r22``. Cells are coloured by unit, the macros are labelled
 outlines, and the routed wires of the core clock's trunk, branches and taps

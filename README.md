@@ -50,8 +50,12 @@ iteration 5), and its ECO stage left hold at -1.1 ps at FF, where a net
 that the stage had routed again lost 13 ps. `3722ecc` makes the stage run a
 second round of repair for any miss that its first leaves, and `make
 signoff` on `3722ecc` from run `r21`'s routed database (run `r22`) signed
-off. Only the ECO stage changed between the two commits, but one `make
-signoff` from an empty build folder to the end has not been run. Run `r13`
+off. Only the ECO stage changed between the two commits. Run `r23`, `make
+signoff` from an empty build folder on `9e0e6ca`, gave the same bytes for
+the clock-stage and routed databases and round 1 of the ECO stage figure
+for figure (`runs/2026-12-24-r23.rst`), but it was stopped in the stage's
+second round, so one `make signoff` from an empty build folder to the end
+has still not been run. Run `r13`
 (release 1.0) is the earlier signed-off database, with hold at FF met by
 +0.34 ps.
 
@@ -116,7 +120,8 @@ What a chip team should know before using it:
   one set of RC rules).
 * The database was built by the three commands above, not by one `make
   signoff` from an empty build folder; between `8870ca9` and `3722ecc`
-  only the ECO stage changed.
+  only the ECO stage changed. Run `r23` rebuilt the same routed database
+  from an empty build folder and stopped in the ECO stage.
 
 Release 1.0 (tag `v1.0`) is run `r13`'s final database: the same routing
 (run `r11`'s), the ECO stage of `566aa87`, `SIGNOFF PASS` with hold at FF
