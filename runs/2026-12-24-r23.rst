@@ -38,7 +38,8 @@ Stages
   ``g_bank[1].u_bank_merge/_0038_``,
   ``g_bank[6].u_bank_merge/g_slot[1].offset[0]`` and
   ``u_demap/g_unit[16].u_distance_unit/_0081_``.
-* The run was stopped during round 2's detailed routing, to land before
+* Round 2's router: 36 violations after iteration 0 (28 min), as in run
+  r22. The run was stopped in its iteration 1, at 04:07, to land before
   the end of the working window.
 
 Round 2's count of destroyed wires

@@ -315,7 +315,7 @@ and holds the main figures of the last recorded whole run.
      - 0
      - met
      - 0 (global route)
-     - router clean in iteration 5 (37,183, 6,174, 4,611, 197, 5, 0), 1 h 43 min; ECO round 1 router 349, 38, 27, 0
+     - router clean in iteration 5 (37,183, 6,174, 4,611, 197, 5, 0), 1 h 43 min; ECO round 1 router 349, 38, 27, 0; round 2 router 36 after iteration 0, stopped
      - 102,459
      - 53.0%
 
