@@ -27,6 +27,7 @@ module t2_demap_tb;
   localparam logic [7:0] OP_FABRIC_PULSE = 8'h0C;
   localparam logic [7:0] OP_EXPECT_BEATS = 8'h0D;
   localparam logic [7:0] OP_FABRIC_TWO_EDGES = 8'h0E;
+  localparam logic [7:0] OP_CORE_RESET_NOW = 8'h0F;
 
   // a clk edge at most this long before the aclk edge that starts a one-edge rst_n pulse
   localparam real PULSE_PHASE_NS = 0.1;
@@ -1169,8 +1170,12 @@ module t2_demap_tb;
     core_switch_pending = 1'b1;
   endtask
 
-  task automatic core_reset(input logic [63:0] data);
-    wait_outstanding();
+  // With after_bursts clear the reset starts at once, whatever the bursts, for example
+  // while the LLR sink is stopped and the pipeline is full.
+  task automatic core_reset(input logic [63:0] data, input bit after_bursts);
+    if (after_bursts) begin
+      wait_outstanding();
+    end
     start_core_reset(data, $sformatf("%0d clk cycles", int'(data[63:48])));
     repeat (int'(data[63:48])) @(negedge clk);
     rst_n = 1'b1;
@@ -1359,7 +1364,8 @@ module t2_demap_tb;
         OP_WAIT_REQUESTED: begin
           while (requested[int'(data[23:0])] < int'(data[47:24])) @(negedge clk);
         end
-        OP_CORE_RESET: core_reset(data);
+        OP_CORE_RESET: core_reset(data, 1'b1);
+        OP_CORE_RESET_NOW: core_reset(data, 1'b0);
         OP_FABRIC_RESET: fabric_reset(data);
         OP_CORE_PULSE: core_pulse(data);
         OP_FABRIC_PULSE: fabric_pulse(data);

@@ -31,6 +31,7 @@ OP_CORE_PULSE = 0x0B
 OP_FABRIC_PULSE = 0x0C
 OP_EXPECT_BEATS = 0x0D
 OP_FABRIC_TWO_EDGES = 0x0E
+OP_CORE_RESET_NOW = 0x0F
 
 NO_BLOCK = 0xFFFFFF
 PREFETCH_BEATS = 16
@@ -46,6 +47,13 @@ SPAN_ALLOWANCE = 64
 # Throughput).
 DISTANCE_UNITS = 21
 LARGEST_WINDOW = {0: 4, 1: 16, 2: 25, 3: 81}
+
+# LLR beats of a 2,025-cell 256-QAM block out when the sink is told to stop, so that the pair
+# then holds the block's last cell with the tail point waiting. The sink's ready is registered,
+# so it takes one more beat; those 1,503 beats and the 520 points that fill the pipeline behind
+# the stopped sink are the block's first 2,023 points. Found by a simulation of the RTL that
+# read the pair's state.
+TAIL_STOP = 1502
 
 # noise scales that keep most LLRs below the clamp
 SCALES = {0: (2, 10), 1: (6, 30), 2: (15, 80), 3: (30, 160)}
@@ -179,6 +187,11 @@ class Case:
 
     def fabric_reset(self, refetch_block, cut_block, cycles):
         self.op(OP_FABRIC_RESET, self.blocks[refetch_block]["ar_start"] | (cut_block << 24) | (cycles << 48))
+
+    def core_reset_now(self, cycles):
+        # as core_reset, from the next falling clk edge, with or without bursts outstanding
+        self.op(OP_CORE_RESET_NOW, len(self.llr) | (len(self.ar) << 24) | (cycles << 48))
+        self.table.clear()
 
     def core_pulse(self):
         self.op(OP_CORE_PULSE, len(self.llr) | (len(self.ar) << 24))
@@ -586,6 +599,25 @@ def core_reset(seed):
     case.config(4, 2, False, False, 40, 0x60040000)
     case.block(4, 12, 5)
     case.block(31, 13, 0)
+
+    # A rotated block's last point costs the pair an extra cycle, for the tail point that
+    # takes the Q of cell 0. Here the sink is told to stop once TAIL_STOP beats of a 2,025-cell
+    # 256-QAM block are out, and the pipeline fills up until the pair holds the block's last cell with
+    # the tail point waiting behind it. rst_n falls while it waits, so no tail point may leave
+    # after the reset. A stop one beat earlier leaves the last cell still to be taken, and one
+    # beat later leaves the tail point in the pair's output.
+    case.wait_beats(len(case.llr))
+    for number, stop in enumerate((TAIL_STOP - 1, TAIL_STOP, TAIL_STOP + 1)):
+        case.setup(latency_ns=150)
+        case.config(5, 3, True, False, 140, 0x60050000 + 0x8000 * number)
+        held = case.block(5, 20 + number, 0)
+        case.wait_beats(case.blocks[held]["llr_start"] + stop)
+        case.setup(latency_ns=150, llr_ready=0)
+        case.idle(4000)
+        case.core_reset_now(20)
+    case.setup(latency_ns=150)
+    case.config(5, 0, True, False, 6, 0x60068000)
+    case.block(5, 23, 0)
     return case
 
 

@@ -15,7 +15,7 @@ root, with `+test=<run>`. It reads the five files of that run with `$readmemh`.
 | `long_blocks` | 64K blocks of QPSK, 16-QAM and 64-QAM, which use the 15- and 14-bit permutations, with shifts of 0 and N_cells-1, then a 64-QAM block whose first cell is the last of its beat, queued behind the one before so that its first beats are already fetched when its fill starts |
 | `backpressure` | random `llr_ready`, `arready` and `rvalid`, random DRAM latency and gaps between command words, on every constellation, then a sink that slows down and stops so that the first point of a rotated block waits at the demapper behind the last point of the block before |
 | `shared_beats` | 2,025-cell blocks at consecutive offsets sharing beats, an error response on one beat, unconfigured and out-of-range channels, ignored words, a block that wraps at the top of the address space, and configuration packets against queued and draining blocks of their channel |
-| `core_reset` | `rst_n` alone with bursts outstanding, a descriptor offered in the first cycle after it (its channel is unconfigured again), then new blocks, then `rst_n` low for just under a `clk` period, over a single `clk` edge and no `aclk` edge, in the middle of a fill, followed by descriptors for channels configured before it, for channels 28 and 31, and new blocks |
+| `core_reset` | `rst_n` alone with bursts outstanding, a descriptor offered in the first cycle after it (its channel is unconfigured again), then new blocks, then `rst_n` low for just under a `clk` period, over a single `clk` edge and no `aclk` edge, in the middle of a fill, followed by descriptors for channels configured before it, for channels 28 and 31, and new blocks, then three 2,025-cell rotated 256-QAM blocks, each with the sink told to stop once 1,501, 1,502 or 1,503 of its beats are out (its registered `llr_ready` lets one more pass) and `rst_n` low while the pipeline is full: at 1,502 the pair holds the block's last cell with the tail point still to send, and no tail point may leave after the reset |
 | `fabric_reset` | `aresetn` alone while a block drains (the queued block fetches again), then while a block fills (that block leaves as zero LLRs with the error flag), each followed by a command word in the first cycle after it, then while a block drains with the first 16 beats of the next block already returned |
 | `fabric_pulse` | `aresetn` low for just under a `clk` period, over a single `aclk` edge and no `clk` edge, in the middle of a fill: the filling block leaves as zero LLRs with the error flag and the queued blocks fetch again. Then the same in a later fill with `aresetn` low from 50 ps before an `aclk` edge to 50 ps after the next, the shortest pulse over two `aclk` edges, and once more over one `aclk` edge. These two start while a burst address waits for `arready` (25% of cycles) |
 | `gather` | channels in gather order (`order` = 1) with blocks interleaved by the standard's transmitter, g[L_r(q)] = d[q], so that the LLRs leave in the order of d: every constellation with and without rotation on 16K blocks, a 64K QPSK block (15-bit interleaver), random shifts and one of N_cells-1, erased cells and points, an error response, and packets that switch the order of a channel while one of its blocks is queued |
@@ -77,4 +77,5 @@ operations are listed below.
 | 0c | pulse `aresetn` over one `aclk` edge and no `clk` edge | as for 07, without the length, and 1 in [48] to start only while `m_axi_arvalid` is high and `m_axi_arready` low |
 | 0d | check the number of LLR beats out, for example that a block is draining or still queued | least [23:0], one more than the most [47:24] |
 | 0e | pulse `aresetn` over exactly two `aclk` edges | as for 0c |
+| 0f | pulse `rst_n` at once, with or without bursts outstanding | as for 06 |
 | 00 | end of script | |
